@@ -1,0 +1,23 @@
+// ====================================================================
+// ICGx1_ASAP7_75t_L.v   Simulation model of the kit's clock gate
+// ====================================================================
+
+module ICGx1_ASAP7_75t_L (
+    input  wire CLK,
+    input  wire ENA,
+    input  wire SE,
+    output wire GCLK
+);
+
+    reg enable_latched;
+
+    // transparent while the clock is low
+    always @(*) begin
+        if (!CLK) begin
+            enable_latched = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
