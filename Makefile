@@ -1,0 +1,270 @@
+# ====================================================================
+# Makefile   Synthesis, layout, views and sign-off of rxw
+# ====================================================================
+
+include flow/settings.mk
+include tools/tools.mk
+include tools/sim.mk
+
+SHELL   := /bin/bash
+BUILD   ?= build/flow
+RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC     := $(wildcard constraints/*.sdc)
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+.PHONY: all synth floorplan place groute cts route finish views picture early \
+        check-floorplan eqcheck ci signoff test clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# --------------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------------
+
+# A stage reruns only when the content of its inputs or settings
+# changes: its stamp is rewritten only when their sums differ, so dates
+# alone never start it.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(foreach name,$(1),'$(name)=$($(name))'); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
+endef
+
+FLOORPLAN_SETTINGS := UTILIZATION_READING UTILIZATION ASPECT CORE_MARGIN CORE_SIZE ARRANGEMENT \
+                      EAST_COLUMN_WIDTH PIN_KEEPOUT CHIP_GRID_PITCH RING_PATH DETECTOR_PATH WEIGHT_PATH
+PLACE_SETTINGS     := PLACE_DENSITY SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+CTS_SETTINGS       := CTS_MAX_SKEW HOLD_MARGIN
+ROUTE_SETTINGS     := MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN
+
+$(BUILD)/stamps/synth: $(RTL) $(SDC) tools/synth.tcl FORCE
+	$(call stamp,)
+
+$(BUILD)/stamps/floorplan: $(BUILD)/synth/rxw.v flow/libraries.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+                           flow/macros.tcl flow/pins.tcl flow/grid.tcl $(SDC) FORCE
+	$(call stamp,$(FLOORPLAN_SETTINGS))
+
+$(BUILD)/stamps/place: $(BUILD)/floorplan/rxw.odb flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl $(SDC) FORCE
+	$(call stamp,$(PLACE_SETTINGS))
+
+$(BUILD)/stamps/groute: $(BUILD)/place/rxw.odb flow/libraries.tcl flow/global_route.tcl $(SDC) FORCE
+	$(call stamp,$(ROUTE_SETTINGS))
+
+$(BUILD)/stamps/cts: $(BUILD)/place/rxw.odb flow/libraries.tcl flow/cts.tcl $(SDC) FORCE
+	$(call stamp,$(CTS_SETTINGS))
+
+$(BUILD)/stamps/route: $(BUILD)/cts/rxw.odb flow/libraries.tcl flow/route.tcl $(SDC) FORCE
+	$(call stamp,$(ROUTE_SETTINGS))
+
+$(BUILD)/stamps/finish: $(BUILD)/route/rxw.odb flow/libraries.tcl flow/finish.tcl flow/merge_gds.py $(SDC) FORCE
+	$(call stamp,)
+
+FORCE:
+
+# --------------------------------------------------------------------
+# Stages
+# --------------------------------------------------------------------
+
+synth: $(BUILD)/synth/rxw.v
+$(BUILD)/synth/rxw.v: $(BUILD)/stamps/synth
+	mkdir -p $(BUILD)/synth
+	$(SYNTHESIS) $(BUILD)/synth constraints/rxw_func.sdc $(RTL) > $(BUILD)/synth/synth.log 2>&1 \
+	    || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+
+floorplan: $(BUILD)/floorplan/rxw.odb
+$(BUILD)/floorplan/rxw.odb: $(BUILD)/stamps/floorplan
+	mkdir -p $(@D)
+	NETLIST=$(BUILD)/synth/rxw.v STAGE_OUT=$(@D) $(LAYOUT) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 \
+	    || { tail -20 $(@D)/floorplan.log; exit 1; }
+
+place: $(BUILD)/place/rxw.odb
+$(BUILD)/place/rxw.odb: $(BUILD)/stamps/place
+	mkdir -p $(@D)
+	STAGE_IN=$(BUILD)/floorplan/rxw.odb STAGE_OUT=$(@D) $(LAYOUT) flow/place.tcl > $(@D)/place.log 2>&1 \
+	    || { tail -20 $(@D)/place.log; exit 1; }
+	for mode in func shift; do \
+	    STAGE_IN=$@ STAGE_CLOCKS=ideal TIMING_MODE=$$mode TIMING_REPORT=$(@D)/timing_$$mode.txt \
+	        $(LAYOUT) flow/report_timing.tcl > $(@D)/timing_$$mode.log 2>&1 \
+	        || { tail -20 $(@D)/timing_$$mode.log; exit 1; }; \
+	done
+	cat $(@D)/timing_func.txt $(@D)/timing_shift.txt
+
+groute: $(BUILD)/groute/rxw.odb
+$(BUILD)/groute/rxw.odb: $(BUILD)/stamps/groute
+	mkdir -p $(@D)
+	STAGE_IN=$(BUILD)/place/rxw.odb STAGE_OUT=$(@D) $(LAYOUT) flow/global_route.tcl > $(@D)/groute.log 2>&1 \
+	    || { tail -20 $(@D)/groute.log; exit 1; }
+
+cts: $(BUILD)/cts/rxw.odb
+$(BUILD)/cts/rxw.odb: $(BUILD)/stamps/cts
+	mkdir -p $(@D)
+	STAGE_IN=$(BUILD)/place/rxw.odb STAGE_OUT=$(@D) $(LAYOUT) flow/cts.tcl > $(@D)/cts.log 2>&1 \
+	    || { tail -20 $(@D)/cts.log; exit 1; }
+
+route: $(BUILD)/route/rxw.odb
+$(BUILD)/route/rxw.odb: $(BUILD)/stamps/route
+	mkdir -p $(@D)
+	STAGE_IN=$(BUILD)/cts/rxw.odb STAGE_OUT=$(@D) $(LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1 \
+	    || { tail -20 $(@D)/route.log; exit 1; }
+
+finish: $(BUILD)/finish/rxw.gds
+$(BUILD)/finish/rxw.gds: $(BUILD)/stamps/finish
+	mkdir -p $(@D)
+	STAGE_IN=$(BUILD)/route/rxw.odb STAGE_OUT=$(@D) $(LAYOUT) flow/finish.tcl > $(@D)/finish.log 2>&1 \
+	    || { tail -20 $(@D)/finish.log; exit 1; }
+	klayout -zz -rd def_file=$(@D)/rxw.def -rd gds_file=$@ -r flow/merge_gds.py > $(@D)/merge.log 2>&1 \
+	    || { tail -20 $(@D)/merge.log; exit 1; }
+
+# --------------------------------------------------------------------
+# Views and picture
+# --------------------------------------------------------------------
+
+views: $(BUILD)/finish/rxw.gds
+	mkdir -p $(BUILD)/views
+	for corner in slow typical fast; do \
+	    STAGE_IN=$(BUILD)/route/rxw.odb STAGE_OUT=$(BUILD)/views VIEW_CORNER=$$corner \
+	        $(LAYOUT) flow/views.tcl > $(BUILD)/views/views_$$corner.log 2>&1 \
+	        || { tail -20 $(BUILD)/views/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/finish/rxw.gds $(BUILD)/floorplan/rxw_pin_order.txt $(BUILD)/views/
+
+picture: $(BUILD)/place/rxw.odb
+	PICTURE_DEF=$(BUILD)/place/rxw.def PICTURE_PNG=$(BUILD)/place/rxw.png $(PICTURE) flow/picture.tcl \
+	    > $(BUILD)/place/picture.log 2>&1
+
+# --------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------
+
+early: $(BUILD)/place/rxw.odb
+	signoff run signoff/rxw.toml --early $(BUILD)/place/rxw.def
+
+# The check must pass on the placed design and fail on the deliberately
+# broken case beside it.
+check-floorplan: $(BUILD)/place/rxw.odb
+	CHECK_DEF=$(BUILD)/place/rxw.def CHECK_RECORDS=$(BUILD)/floorplan \
+	    openroad -no_init -exit scripts/check_floorplan.tcl
+	@if CHECK_DEF=$(BUILD)/place/rxw.def CHECK_RECORDS=$(BUILD)/floorplan CHECK_EDIT=tests/cases/floorplan_broken.tcl \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/place/check_broken.log 2>&1; then \
+	    echo "check-floorplan: the broken case passed"; exit 1; \
+	fi
+	@grep "FAIL  macro_orientation" $(BUILD)/place/check_broken.log \
+	    || { tail -5 $(BUILD)/place/check_broken.log; echo "check-floorplan: the broken case failed for another reason"; exit 1; }
+	@echo "check-floorplan: the broken case failed as it must"
+
+eqcheck: $(BUILD)/place/rxw.odb
+	$(MAKE) -f tools/eqcheck.mk proof NETLIST_DB=$(BUILD)/place/rxw.odb RTL="$(RTL)"
+
+ci:
+	bash .ci/run
+
+# The project's own checks run first; every one runs even after a miss,
+# and the sign-off command runs last whatever they gave.
+OWN_CHECKS := check-floorplan scan-shift four-state vt-share clock-report
+
+signoff: $(BUILD)/finish/rxw.gds
+	status=0; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "own check $$check failed"; status=1; }; done; \
+	signoff run signoff/rxw.toml || status=1; \
+	exit $$status
+
+test:
+	signoff run signoff/rxw.toml --only lock,design,bench
+
+clean:
+	rm -rf $(BUILD)
+
+# --------------------------------------------------------------------
+# Project checks
+# --------------------------------------------------------------------
+
+
+CHECKS       ?= build/checks
+SCAN_NETLIST ?= $(BUILD)/place/rxw.v
+CHAIN_LIST   ?= $(BUILD)/place/scan_chains.txt
+CLOCK_DEF    ?= $(BUILD)/route/rxw.def
+CELL_MODELS  := $(CHECKS)/cells/asap7_cells.v
+MACRO_MODELS := models/fakeram_256x128.v models/fakeram7_256x32.v
+SCAN_FILES    = $(CELL_MODELS) $(MACRO_MODELS) $(1) scripts/scan_shift_tb.sv
+CLOCK_RUN     = CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=constraints/rxw_func.sdc openroad -no_init -exit scripts/clock_report.tcl
+
+.PHONY: scan-shift four-state vt-share clock-report
+
+$(CELL_MODELS): scripts/scan_cells.tcl
+	mkdir -p $(@D)
+	CELLS_OUT=$@ yosys -q -c scripts/scan_cells.tcl > $(@D)/cells.log 2>&1 || { tail -20 $(@D)/cells.log; exit 1; }
+
+# Each chain must pass on the netlist, and each fault of the case must
+# fail exactly its own chain.
+scan-shift: $(BUILD)/place/rxw.odb $(CELL_MODELS)
+	mkdir -p $(CHECKS)/scan/faults
+	python3 scripts/scan_chains.py --chains $(CHAIN_LIST) --count $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --out $(CHECKS)/scan/scan_chains.svh
+	$(call simulate_gates,scan_shift_tb,$(CHECKS)/scan,$(call SCAN_FILES,$(SCAN_NETLIST)),$(CHECKS)/scan/shift.log) \
+	    || { cat $(CHECKS)/scan/shift.log; exit 1; }
+	cat $(CHECKS)/scan/shift.log
+	grep -q '^scan shift: all' $(CHECKS)/scan/shift.log
+	@echo "scan-shift: the faults of tests/cases/scan_faults.txt must fail their chains"
+	python3 scripts/scan_faults.py --case tests/cases/scan_faults.txt --chains $(CHAIN_LIST) \
+	    --netlist $(SCAN_NETLIST) --out $(CHECKS)/scan/faults/rxw.v
+	if $(call simulate_gates,scan_shift_tb,$(CHECKS)/scan,$(call SCAN_FILES,$(CHECKS)/scan/faults/rxw.v),$(CHECKS)/scan/faults/shift.log); then \
+	    echo "scan-shift: the faulty netlist passed"; exit 1; \
+	fi
+	grep '^FAIL' $(CHECKS)/scan/faults/shift.log
+	diff <(sed -n 's/^FAIL  chain *\([0-9]*\) .*/\1/p' $(CHECKS)/scan/faults/shift.log) \
+	     <(awk '!/^#/ && NF {print $$1}' tests/cases/scan_faults.txt | sort -n) \
+	    || { echo "scan-shift: the failing chains differ from the faulted ones"; exit 1; }
+	@echo "scan-shift: every faulted chain failed as it must"
+
+# The control outputs must stay known from reset on, and the RTL with
+# one clock gate no longer forced open must fail.
+four-state:
+	mkdir -p $(CHECKS)/four_state/case
+	$(call simulate_rtl,four_state_tb,$(RTL) models/*.v scripts/four_state_tb.sv,$(CHECKS)/four_state/rtl.log) \
+	    || { cat $(CHECKS)/four_state/rtl.log; exit 1; }
+	cat $(CHECKS)/four_state/rtl.log
+	grep -q '^four-state reset: control outputs known' $(CHECKS)/four_state/rtl.log
+	@echo "four-state: the RTL edited by tests/cases/four_state_unforced_gate.sed must fail"
+	rm -f $(CHECKS)/four_state/case/*.v
+	for file in $(RTL); do sed -f tests/cases/four_state_unforced_gate.sed $$file > $(CHECKS)/four_state/case/$$(basename $$file); done
+	if cat $(RTL) | cmp -s - <(cat $(addprefix $(CHECKS)/four_state/case/,$(notdir $(RTL)))); then \
+	    echo "four-state: the case no longer changes the RTL"; exit 1; \
+	fi
+	if $(call simulate_rtl,four_state_tb,$(addprefix $(CHECKS)/four_state/case/,$(notdir $(RTL))) models/*.v scripts/four_state_tb.sv,$(CHECKS)/four_state/case.log); then \
+	    echo "four-state: the unforced clock gate passed"; exit 1; \
+	fi
+	grep -m 3 'while reset is active' $(CHECKS)/four_state/case.log \
+	    || { tail -20 $(CHECKS)/four_state/case.log; echo "four-state: the case failed for another reason"; exit 1; }
+	@echo "four-state: the unforced clock gate failed as it must"
+
+vt-share: $(BUILD)/route/rxw.odb
+	python3 scripts/vt_share.py $(BUILD)/place/rxw.def $(BUILD)/route/rxw.def
+	@echo "vt-share: tests/cases/vt_share_over.v must fail"
+	mkdir -p $(CHECKS)
+	if python3 scripts/vt_share.py tests/cases/vt_share_over.v > $(CHECKS)/vt_share_over.log; then \
+	    cat $(CHECKS)/vt_share_over.log; echo "vt-share: the case passed"; exit 1; \
+	fi
+	grep '^FAIL  SLVT share' $(CHECKS)/vt_share_over.log
+	@echo "vt-share: the case failed as it must"
+
+# Three corners and the late-register case run side by side, in about
+# three minutes and 10 GB.
+clock-report: $(BUILD)/route/rxw.odb
+	mkdir -p $(CHECKS)/clock/case
+	pids=""; \
+	for corner in slow typical fast; do \
+	    CLOCK_CORNER=$$corner CLOCK_WORK=$(CHECKS)/clock $(CLOCK_RUN) > $(CHECKS)/clock/$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	CLOCK_CORNER=slow CLOCK_WORK=$(CHECKS)/clock/case CLOCK_PARASITICS=estimate \
+	    CLOCK_EDIT=tests/cases/clock_late_port_register.tcl $(CLOCK_RUN) > $(CHECKS)/clock/case/late.log 2>&1 & late=$$!; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in slow typical fast; do sed -n '/^clock report,/,$$p' $(CHECKS)/clock/$$corner.log; done; \
+	echo "clock-report: tests/cases/clock_late_port_register.tcl must fail"; \
+	if wait $$late; then \
+	    echo "clock-report: the late register passed"; status=1; \
+	elif grep '^FAIL  core_clk' $(CHECKS)/clock/case/late.log; then \
+	    echo "clock-report: the late register failed as it must"; \
+	else \
+	    tail -20 $(CHECKS)/clock/case/late.log; echo "clock-report: the case failed for another reason"; status=1; \
+	fi; \
+	exit $$status

@@ -1,0 +1,86 @@
+{
+  "top": "rxw",
+  "files": [
+    "rtl/rxw.v",
+    "rtl/rxw_booth_multiply.v",
+    "rtl/rxw_compensator.v",
+    "rtl/rxw_csr.v",
+    "rtl/rxw_detector.v",
+    "rtl/rxw_fold.v",
+    "rtl/rxw_forward.v",
+    "rtl/rxw_ingress.v",
+    "rtl/rxw_issue.v",
+    "rtl/rxw_ring_reader.v",
+    "rtl/rxw_symbol_buffer.v",
+    "rtl/rxw_window.v",
+    "rtl/rxw_window_stream.v",
+    "rtl/rxw_clock_gate.v",
+    "rtl/rxw_sync.v",
+    "rtl/rxw_reset_sync.v",
+    "rtl/rxw_sram_256x128.v",
+    "rtl/rxw_sram_256x32.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.67817,
+      "target_ns": 0.67817
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rxw_tb",
+    "files": [
+      "tb/rxw_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=smoke"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [
+    {
+      "name": "fakeram_256x128",
+      "model": "models/fakeram_256x128.v"
+    },
+    {
+      "name": "fakeram7_256x32",
+      "model": "models/fakeram7_256x32.v"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/rxw_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

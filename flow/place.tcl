@@ -1,0 +1,47 @@
+# ====================================================================
+# place.tcl   Global placement, scan stitching and repair
+# ====================================================================
+
+source flow/libraries.tcl
+
+set out $::env(STAGE_OUT)
+file mkdir $out
+
+read_db $::env(STAGE_IN)
+read_sdc constraints/rxw_func.sdc
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# --------------------------------------------------------------------
+# Global placement, then chains by location
+# --------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+source flow/scan_stitch.tcl
+
+# --------------------------------------------------------------------
+# Repair with placement wires
+# --------------------------------------------------------------------
+
+# Every switching port gets a buffer of its own, as sign-off asks.
+buffer_ports
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+detailed_placement
+improve_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $out/setup.rpt
+report_checks -path_delay min -group_path_count 10 > $out/hold.rpt
+report_worst_slack -max > $out/summary.rpt
+report_tns >> $out/summary.rpt
+report_design_area >> $out/summary.rpt
+
+write_db  $out/rxw.odb
+write_def $out/rxw.def
+write_verilog $out/rxw.v

@@ -1,0 +1,50 @@
+# ====================================================================
+# route.tcl   Global and detailed routing
+# ====================================================================
+
+source flow/libraries.tcl
+
+set out $::env(STAGE_OUT)
+file mkdir $out
+
+read_db $::env(STAGE_IN)
+set ::clock_tree_built 1
+read_sdc constraints/rxw_func.sdc
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# --------------------------------------------------------------------
+# Global route and repair on its wires
+# --------------------------------------------------------------------
+
+global_route -congestion_report_file $out/congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# --------------------------------------------------------------------
+# Detailed route
+# --------------------------------------------------------------------
+
+detailed_route \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
+    -output_drc           $out/drc.rpt
+
+# Each Vt needs fillers of its own implant.
+set fillers {}
+foreach vt {L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+write_db  $out/rxw.odb
+write_def $out/rxw.def
+write_verilog $out/rxw.v

@@ -1,0 +1,51 @@
+# ====================================================================
+# settings.mk   Flow settings by stage
+# ====================================================================
+
+# --------------------------------------------------------------------
+# Run
+# --------------------------------------------------------------------
+
+export FLOW_THREADS        ?= 8
+export FLOW_CPUS           ?= 0-7
+
+# --------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------
+
+# 54% of the core less the macros holds the synthesized cells; a frozen
+# outline is given as CORE_SIZE (width height, um) and then wins.
+export UTILIZATION_READING ?= cells
+export UTILIZATION         ?= 54
+export ASPECT              ?= 1.3
+export CORE_MARGIN         ?= 1.08
+export CORE_SIZE           ?=
+export ARRANGEMENT         ?= edge_rows
+export EAST_COLUMN_WIDTH   ?= 55
+export PIN_KEEPOUT         ?= 2.0
+export CHIP_GRID_PITCH     ?= 21.6
+
+export RING_PATH           ?= g_lane\[(\d)\]\.u_forward\.g_ring\[(\d+)\]
+export DETECTOR_PATH       ?= g_lane\[(\d)\]\.u_detector\.u_memory
+export WEIGHT_PATH         ?= g_lane\[(\d)\]\.u_forward\.u_weight
+
+# --------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------
+
+export PLACE_DENSITY       ?= 0.70
+export SCAN_CHAINS         ?= 16
+
+# --------------------------------------------------------------------
+# Clock tree and repair
+# --------------------------------------------------------------------
+
+export CTS_MAX_SKEW        ?= 30
+export HOLD_MARGIN         ?= 10
+
+# --------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER   ?= M2
+export MAX_ROUTING_LAYER   ?= M7
