@@ -1,0 +1,21 @@
+# ====================================================================
+# sim.mk   Simulator command lines of the project's own checks
+# ====================================================================
+
+SIM_THREADS ?= 4
+
+# --------------------------------------------------------------------
+# RTL, four-state from an all-X start
+# --------------------------------------------------------------------
+
+# $(call simulate_rtl,TOP,FILES,LOG)
+simulate_rtl = poppy sim --top $(1) --timescale 1ns/1ps --seed 1 --threads $(SIM_THREADS) \
+                   $(2) > $(3) 2>&1
+
+# --------------------------------------------------------------------
+# Netlist, zero delay with cell models from Liberty
+# --------------------------------------------------------------------
+
+# $(call simulate_gates,TOP,INCLUDE_DIR,FILES,LOG)
+simulate_gates = poppy sim --top $(1) --timescale 1ns/1ps --seed 1 --threads $(SIM_THREADS) \
+                     -nospecify +incdir+$(2) $(3) > $(4) 2>&1
