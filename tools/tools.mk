@@ -7,3 +7,13 @@ REFERENCE   = gatesyn ref
 LAYOUT      = taskset -c $(FLOW_CPUS) laypnr -threads $(FLOW_THREADS) -exit
 EQUIVALENCE = eqcheck
 TOOL_HOOKS  = tools/hooks
+
+# --------------------------------------------------------------------
+# Tools on this machine
+# --------------------------------------------------------------------
+
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck openroad yosys klayout signoff python3 taskset; do \
+	    command -v $$tool > /dev/null || { echo "missing $$tool"; exit 1; }; \
+	done
+	@echo "tools-present: all found"

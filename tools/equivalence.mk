@@ -1,5 +1,5 @@
 # ====================================================================
-# eqcheck.mk   Proof of the last layout netlist against the RTL
+# equivalence.mk   Proof of the last layout netlist against the RTL
 # ====================================================================
 
 include flow/settings.mk
