@@ -13,7 +13,7 @@ SDC     := $(wildcard constraints/*.sdc)
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 .PHONY: all synth floorplan place groute cts route finish views picture early \
-        check-floorplan eqcheck ci signoff test clean FORCE
+        check-floorplan equivalence tools-present ci signoff test clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -152,8 +152,8 @@ check-floorplan: $(BUILD)/place/rxw.odb
 	    || { tail -5 $(BUILD)/place/check_broken.log; echo "check-floorplan: the broken case failed for another reason"; exit 1; }
 	@echo "check-floorplan: the broken case failed as it must"
 
-eqcheck: $(BUILD)/place/rxw.odb
-	$(MAKE) -f tools/eqcheck.mk proof NETLIST_DB=$(BUILD)/place/rxw.odb RTL="$(RTL)"
+equivalence: $(BUILD)/place/rxw.odb
+	$(MAKE) -f tools/equivalence.mk proof NETLIST_DB=$(BUILD)/place/rxw.odb RTL="$(RTL)"
 
 ci:
 	bash .ci/run
