@@ -48,6 +48,8 @@
   "bench": {
     "top": "rxw_tb",
     "files": [
+      "tb/rxw_tb_pkg.sv",
+      "tb/rxw_tb_sb_pkg.sv",
       "tb/rxw_tb.sv"
     ],
     "inc": [],
@@ -56,7 +58,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
+      "+test=workload",
+      "+test=ramps",
+      "+test=compensator",
+      "+test=detector",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=reset_min",
+      "+test=protocol"
     ]
   },
   "spec": "doc/interface.rst",

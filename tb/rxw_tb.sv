@@ -1,0 +1,1484 @@
+// ====================================================================
+// rxw_tb.sv   Self-checking top-level testbench of rxw
+// ====================================================================
+
+`timescale 1ns/1ps
+
+module rxw_tb;
+
+  import rxw_tb_pkg::*;
+  import rxw_tb_sb_pkg::*;
+
+  // ------------------------------------------------------------------
+  // Design under test
+  // ------------------------------------------------------------------
+
+  logic        core_clk = 0;
+  logic        reg_clk = 0;
+  logic        core_rst_n = 0;
+  logic        reg_rst_n = 0;
+  logic [1:0]  fe_valid = 0;
+  logic [3:0]  fe_stream = 0;
+  logic [1:0]  fe_start = 0;
+  logic [1:0]  fe_long = 0;
+  logic [31:0] fe_i = 0;
+  logic [31:0] fe_q = 0;
+  wire  [1:0]  fi_valid;
+  wire  [3:0]  fi_stream;
+  wire  [1:0]  fi_start;
+  wire  [7:0]  fi_exp;
+  wire  [31:0] fi_i;
+  wire  [31:0] fi_q;
+  logic [1:0]  fr_valid = 0;
+  logic [3:0]  fr_stream = 0;
+  logic [1:0]  fr_start = 0;
+  logic [7:0]  fr_exp = 0;
+  logic [31:0] fr_i = 0;
+  logic [31:0] fr_q = 0;
+  wire  [1:0]  ce_valid;
+  wire  [3:0]  ce_stream;
+  wire  [1:0]  ce_start;
+  wire  [31:0] ce_i;
+  wire  [31:0] ce_q;
+  logic        csr_req = 0;
+  logic        csr_write = 0;
+  logic [11:0] csr_addr = 0;
+  logic [31:0] csr_wdata = 0;
+  wire         csr_ack;
+  wire  [31:0] csr_rdata;
+  logic        scan_en = 0;
+  logic        test_mode = 0;
+  logic [15:0] scan_in = 16'h5a3c;
+  wire  [15:0] scan_out;
+
+  rxw dut (
+    .core_clk   (core_clk),
+    .reg_clk    (reg_clk),
+    .core_rst_n (core_rst_n),
+    .reg_rst_n  (reg_rst_n),
+    .fe_valid   (fe_valid),
+    .fe_stream  (fe_stream),
+    .fe_start   (fe_start),
+    .fe_long    (fe_long),
+    .fe_i       (fe_i),
+    .fe_q       (fe_q),
+    .fi_valid   (fi_valid),
+    .fi_stream  (fi_stream),
+    .fi_start   (fi_start),
+    .fi_exp     (fi_exp),
+    .fi_i       (fi_i),
+    .fi_q       (fi_q),
+    .fr_valid   (fr_valid),
+    .fr_stream  (fr_stream),
+    .fr_start   (fr_start),
+    .fr_exp     (fr_exp),
+    .fr_i       (fr_i),
+    .fr_q       (fr_q),
+    .ce_valid   (ce_valid),
+    .ce_stream  (ce_stream),
+    .ce_start   (ce_start),
+    .ce_i       (ce_i),
+    .ce_q       (ce_q),
+    .csr_req    (csr_req),
+    .csr_write  (csr_write),
+    .csr_addr   (csr_addr),
+    .csr_wdata  (csr_wdata),
+    .csr_ack    (csr_ack),
+    .csr_rdata  (csr_rdata),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ------------------------------------------------------------------
+  // Clocks
+  // ------------------------------------------------------------------
+
+  real period_ns = 0.67817;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    #0.2;
+    forever begin
+      core_clk = 1;
+      #(period_ns / 2.0);
+      core_clk = 0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  // reg_clk runs at 10 ns with a phase unrelated to core_clk
+  initial begin
+    #3.71;
+    forever begin
+      reg_clk = 1;
+      #5.0;
+      reg_clk = 0;
+      #5.0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Data path drivers and scoreboards
+  // ------------------------------------------------------------------
+
+  bit          m_fe_valid [2];
+  logic [1:0]  m_fe_tag   [2];
+  bit          m_fe_start [2];
+  bit          m_fe_long  [2];
+  logic [31:0] m_fe_data  [2];
+  int          m_fe_src   [2];
+  int          m_fe_pos   [2];
+  bit          m_fr_valid [2];
+  logic [1:0]  m_fr_tag   [2];
+  bit          m_fr_start [2];
+  logic [31:0] m_fr_data  [2];
+  int          m_fr_src   [2];
+  int          m_fr_k     [2];
+  bit          running;
+
+  initial sb_init();
+
+  always @(posedge core_clk) begin
+    sb_edge(core_rst_n);
+
+    // transfers sampled at this edge
+    for (int l = 0; l < 2; l++) begin
+      fe_accept(l, m_fe_valid[l], m_fe_tag[l], m_fe_start[l], m_fe_long[l], m_fe_src[l], m_fe_pos[l]);
+      fr_accept(l, m_fr_valid[l], m_fr_tag[l], m_fr_start[l], m_fr_src[l], m_fr_k[l]);
+    end
+
+    // outputs of this cycle
+    if (cycle > 5) begin
+      if ($isunknown(fi_valid) || $isunknown(ce_valid)) fail($sformatf("unknown valid: fi %b ce %b", fi_valid, ce_valid));
+      for (int l = 0; l < 2; l++) begin
+        if (fi_valid[l] === 1'b1 && $isunknown({fi_stream[2 * l +: 2], fi_start[l], fi_exp[4 * l +: 4], fi_i[16 * l +: 16], fi_q[16 * l +: 16]}))
+          fail($sformatf("unknown fi field on lane %0d", l));
+        if (ce_valid[l] === 1'b1 && $isunknown({ce_stream[2 * l +: 2], ce_start[l], ce_i[16 * l +: 16], ce_q[16 * l +: 16]}))
+          fail($sformatf("unknown ce field on lane %0d", l));
+      end
+    end
+    for (int l = 0; l < 2; l++) begin
+      fi_check(l, fi_valid[l] === 1'b1, fi_stream[2 * l +: 2], fi_start[l] === 1'b1, fi_exp[4 * l +: 4],
+               {fi_q[16 * l +: 16], fi_i[16 * l +: 16]});
+      ce_check(l, ce_valid[l] === 1'b1, ce_stream[2 * l +: 2], ce_start[l] === 1'b1, {ce_q[16 * l +: 16], ce_i[16 * l +: 16]});
+    end
+
+    // transfers for the next edge
+    for (int l = 0; l < 2; l++) begin
+      fe_drive(l, m_fe_valid[l], m_fe_tag[l], m_fe_start[l], m_fe_long[l], m_fe_data[l], m_fe_src[l], m_fe_pos[l]);
+      fr_drive(l, m_fr_valid[l], m_fr_tag[l], m_fr_start[l], m_fr_data[l], m_fr_src[l], m_fr_k[l]);
+    end
+    fe_valid  <= {m_fe_valid[1], m_fe_valid[0]};
+    fe_stream <= {m_fe_tag[1], m_fe_tag[0]};
+    fe_start  <= {m_fe_start[1], m_fe_start[0]};
+    fe_long   <= {m_fe_long[1], m_fe_long[0]};
+    fe_i      <= {m_fe_data[1][15:0], m_fe_data[0][15:0]};
+    fe_q      <= {m_fe_data[1][31:16], m_fe_data[0][31:16]};
+    fr_valid  <= {m_fr_valid[1], m_fr_valid[0]};
+    fr_stream <= {m_fr_tag[1], m_fr_tag[0]};
+    fr_start  <= {m_fr_start[1], m_fr_start[0]};
+    fr_i      <= {m_fr_data[1][15:0], m_fr_data[0][15:0]};
+    fr_q      <= {m_fr_data[1][31:16], m_fr_data[0][31:16]};
+    fr_exp    <= 8'($urandom);
+  end
+
+  // ------------------------------------------------------------------
+  // Register port
+  // ------------------------------------------------------------------
+
+  int     csr_ticket;
+  int     csr_serving;
+  longint reg_edges;
+  longint reg_fall_edge = 0;
+  bit     reg_low = 1;
+  longint core_fall_edge = -100;
+  bit     ack_strict = 1;
+
+  // edges of reg_clk, and the edge numbers of reset pin changes
+  always @(posedge reg_clk) begin
+    reg_edges++;
+    if (!reg_rst_n && !reg_low) begin
+      reg_low = 1;
+      reg_fall_edge = reg_edges;
+    end else if (reg_rst_n) begin
+      reg_low = 0;
+    end
+    if (!core_rst_n && core_fall_edge < 0) core_fall_edge = reg_edges;
+    if (core_rst_n) core_fall_edge = -100;
+    if (reg_edges > 5 && $isunknown(csr_ack)) fail("csr_ack unknown");
+    if (csr_ack === 1'b1 && !csr_write && $isunknown(csr_rdata)) fail($sformatf("csr_rdata unknown for address %03x", csr_addr));
+  end
+
+  // the port is granted in request order
+  task automatic csr_acquire();
+    int ticket;
+    ticket = csr_ticket++;
+    while (csr_serving != ticket) @(posedge reg_clk);
+  endtask
+
+  function automatic void csr_release();
+    csr_serving++;
+  endfunction
+
+  task automatic csr_raw(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                         output logic [31:0] rdata, output longint a, output longint b);
+    int n;
+    csr_acquire();
+    @(posedge reg_clk);
+    csr_req <= 1;
+    csr_write <= write;
+    csr_addr <= addr;
+    csr_wdata <= write ? wdata : 32'($urandom);
+    a = cycle;
+    n = 0;
+    do begin
+      @(posedge reg_clk);
+      n++;
+    end while (csr_ack !== 1'b1 && n < 64);
+    if (csr_ack !== 1'b1) fail($sformatf("register %03x: no csr_ack", addr));
+    else if (n > 17 && ack_strict) fail($sformatf("register %03x: csr_ack after %0d reg_clk cycles", addr, n - 1));
+    rdata = csr_rdata;
+    b = cycle;
+    csr_req <= 0;
+    n = 0;
+    do begin
+      @(posedge reg_clk);
+      n++;
+    end while (csr_ack !== 1'b0 && n < 64);
+    if (n > 9 && ack_strict) fail($sformatf("register %03x: csr_ack fell %0d reg_clk cycles after csr_req", addr, n - 1));
+    csr_write <= $urandom_range(0, 1);
+    csr_addr <= 12'($urandom);
+    csr_wdata <= $urandom;
+    csr_release();
+  endtask
+
+  // writes that change what a symbol latches at its return
+  function automatic bit return_sensitive(input logic [11:0] addr);
+    return addr == ADDR_NPRB || (addr >= ADDR_COEF && addr < ADDR_COEF + 25);
+  endfunction
+
+  task automatic csr_wr(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] rdata;
+    longint      a, b;
+    if (return_sensitive(addr)) begin
+      return_hold = 1;
+      repeat (4) @(posedge core_clk);
+    end
+    csr_raw(1, addr, data, rdata, a, b);
+    csr_written(addr, data, a, b);
+    if (return_sensitive(addr)) begin
+      repeat (4) @(posedge core_clk);
+      return_hold = 0;
+    end
+  endtask
+
+  task automatic csr_rd(input logic [11:0] addr, output logic [31:0] data);
+    longint a, b;
+    csr_raw(0, addr, 0, data, a, b);
+    void'(csr_read_check(addr, data, a, b));
+  endtask
+
+  task automatic csr_check(input logic [11:0] addr);
+    logic [31:0] data;
+    csr_rd(addr, data);
+  endtask
+
+  task automatic check_map();
+    for (int a = 0; a < 96; a++) csr_check(12'(a));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+  // ------------------------------------------------------------------
+
+  task automatic core_reset(input real width_ns);
+    start_hold = 1;
+    repeat (6) @(posedge core_clk);
+    #0.13;
+    core_rst_n = 0;
+    #(width_ns);
+    core_rst_n = 1;
+    start_hold = 0;
+    repeat (8) @(posedge core_clk);
+  endtask
+
+  task automatic reg_reset(input real width_ns);
+    #1.3;
+    reg_rst_n = 0;
+    #(width_ns);
+    reg_rst_n = 1;
+  endtask
+
+  task automatic power_up();
+    #100.3;
+    reg_rst_n = 1;
+    #17.9;
+    core_rst_n = 1;
+    repeat (8) @(posedge core_clk);
+    repeat (6) @(posedge reg_clk);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Common steps
+  // ------------------------------------------------------------------
+
+  localparam int TABLE_COSINE = 0;
+  localparam int TABLE_HOT    = 1;
+  localparam int TABLE_RANDOM = 2;
+
+  localparam int COEF_IDENTITY = 0;
+  localparam int COEF_SPREAD   = 1;
+  localparam int COEF_EXTREME  = 2;
+  localparam int COEF_RANDOM   = 3;
+
+  // lane -1 writes both lanes through the broadcast window
+  task automatic load_weights(input int table_index, input int lane, input int words = 120);
+    logic [11:0] base;
+    base = lane < 0 ? ADDR_WEIGHT2 : ADDR_WEIGHT + 12'(256 * lane);
+    for (int w = 0; w < words; w++) csr_wr(base + 12'(w), weight_tables[256 * table_index + w]);
+  endtask
+
+  task automatic load_coef(input int set);
+    for (int i = 0; i < 25; i++) csr_wr(ADDR_COEF + 12'(i), coef_sets[25 * set + i]);
+  endtask
+
+  task automatic set_ramp(input int s, input int code);
+    csr_wr(ADDR_RAMP_CFG + 12'(s), code < 0 ? 32'd0 : 32'(8 | code));
+  endtask
+
+  task automatic wait_core(input int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic wait_started(input int id);
+    while (sym_state[id] == ST_NEW) @(posedge core_clk);
+  endtask
+
+  task automatic wait_issued(input int id);
+    while (sym_state[id] != ST_ISSUED && sym_state[id] != ST_ABANDONED) @(posedge core_clk);
+  endtask
+
+  // everything sent has left, plus time for the last decisions
+  task automatic wait_quiet(input int margin = 1200);
+    longint limit;
+    limit = cycle + 400000;
+    while (!sb_idle() && cycle < limit) @(posedge core_clk);
+    if (!sb_idle()) fail("traffic did not drain");
+    wait_core(margin);
+    check_deferred();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Stream programs
+  // ------------------------------------------------------------------
+  // Row s, column i describes symbol i of stream s. A fixed code of -1
+  // leaves the ramp to the detector; a wanted ramp of -1 checks nothing
+  // beyond the candidates that the register and decision history allow.
+
+  int prog_n     [6];
+  int prog_code  [6][24];
+  int prog_want  [6][24];
+  int prog_long  [6][24];
+  int prog_fe    [6][24];
+  int prog_fr    [6][24];
+  int prog_gap   [6][24];
+  int prog_delay [6][24];
+  int prog_key   [6][24];
+  int prog_ids   [6][24];
+
+  function automatic void prog_clear();
+    for (int s = 0; s < 6; s++) begin
+      prog_n[s] = 0;
+      for (int i = 0; i < 24; i++) begin
+        prog_code[s][i] = -1;
+        prog_want[s][i] = -1;
+        prog_long[s][i] = 0;
+        prog_fe[s][i] = FE_RANDOM;
+        prog_fr[s][i] = FR_RANDOM;
+        prog_gap[s][i] = 0;
+        prog_delay[s][i] = 0;
+        prog_key[s][i] = 0;
+        prog_ids[s][i] = -1;
+      end
+    end
+  endfunction
+
+  function automatic void prog_add(input int s, input int code, input int long_flag, input int fr_mode = FR_RANDOM,
+                                   input int want = -2, input int fe_mode = FE_RANDOM);
+    int i;
+    i = prog_n[s];
+    prog_code[s][i] = code;
+    prog_want[s][i] = want == -2 ? code : want;
+    prog_long[s][i] = long_flag;
+    prog_fr[s][i] = fr_mode;
+    prog_fe[s][i] = fe_mode;
+    prog_n[s]++;
+  endfunction
+
+  task automatic run_program(input int s);
+    int id;
+    for (int i = 0; i < prog_n[s]; i++) begin
+      id = sym_alloc(s / 3, s % 3);
+      sym_long[id] = prog_long[s][i];
+      sym_fe_mode[id] = prog_fe[s][i];
+      sym_fr_mode[id] = prog_fr[s][i];
+      if (prog_key[s][i] != 0) sym_fe_key[id] = prog_key[s][i];
+      sym_length[id] = full_length(prog_long[s][i]);
+      sym_want[id] = prog_want[s][i];
+      sym_gap[id] = prog_gap[s][i];
+      sym_fft_delay[id] = prog_delay[s][i];
+      prog_ids[s][i] = id;
+      fe_push(id);
+      wait_started(id);
+      if (i + 1 < prog_n[s] && prog_code[s][i + 1] >= 0 && prog_code[s][i + 1] != prog_code[s][i])
+        set_ramp(s, prog_code[s][i + 1]);
+      if (i + 1 < prog_n[s] && prog_code[s][i + 1] < 0 && prog_code[s][i] >= 0)
+        set_ramp(s, -1);
+    end
+  endtask
+
+  int programs_running;
+
+  task automatic run_program_counted(input int s);
+    run_program(s);
+    programs_running--;
+  endtask
+
+  task automatic start_programs();
+    for (int s = 0; s < 6; s++) if (prog_n[s] > 0) set_ramp(s, prog_code[s][0]);
+    for (int s = 0; s < 6; s++) begin
+      if (prog_n[s] == 0) continue;
+      programs_running++;
+      fork
+        automatic int stream = s;
+        run_program_counted(stream);
+      join_none
+    end
+  endtask
+
+  task automatic run_programs();
+    start_programs();
+    while (programs_running > 0) @(posedge core_clk);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Reference vectors
+  // ------------------------------------------------------------------
+
+  logic [31:0] vec_weights [0:767];
+  logic [31:0] vec_coef    [0:99];
+  logic [31:0] vec_regmap  [0:287];
+  logic [31:0] vec_window  [0:1023];
+  logic [31:0] vec_comp    [0:1023];
+  logic [31:0] vec_detect  [0:1023];
+
+  task automatic read_cases();
+    $readmemh("tests/cases/weights.hex", vec_weights);
+    $readmemh("tests/cases/coef.hex", vec_coef);
+    $readmemh("tests/cases/regmap.hex", vec_regmap);
+    $readmemh("tests/cases/window_check.hex", vec_window);
+    $readmemh("tests/cases/comp_check.hex", vec_comp);
+    $readmemh("tests/cases/detect_check.hex", vec_detect);
+    for (int i = 0; i < 768; i++) weight_tables[i] = vec_weights[i];
+    for (int i = 0; i < 100; i++) coef_sets[i] = vec_coef[i];
+  endtask
+
+  // the bench's arithmetic against the reference model's own results
+  function automatic void model_check();
+    int          i, cases, points, nprb, prbs, ramp, set, count, code, over, slot_len, decisions;
+    int          first, length, n, k, weight, th [4];
+    logic [31:0] key, want, got, current, extension;
+    logic [79:0] taps, values_i, values_q;
+    longint      sum, total, q;
+    bit          long_flag, aligned;
+
+    for (int a = 0; a < 96; a++)
+      if (vec_regmap[3 * a] != register_kind(12'(a)) || vec_regmap[3 * a + 1] != register_reset(12'(a))
+          || vec_regmap[3 * a + 2] != register_mask(12'(a)))
+        fail($sformatf("bench register map differs from the model at %03x", a));
+
+    // window engine
+    i = 0;
+    cases = vec_window[i++];
+    for (int c = 0; c < cases; c++) begin
+      key = vec_window[i++];
+      n = vec_window[i++];
+      long_flag = vec_window[i++];
+      ramp = vec_window[i++];
+      set = vec_window[i++];
+      points = vec_window[i++];
+      first = window_start(long_flag);
+      length = ramp_length(ramp);
+      for (int p = 0; p < points; p++) begin
+        k = vec_window[i++];
+        want = vec_window[i++];
+        current = fe_sample(n, key, long_flag, first + k);
+        if (k < length) begin
+          extension = fe_sample(n, key, long_flag, first + FFT_SIZE + k);
+          got = weight_tables[256 * set + ramp_base(ramp) + k / 2];
+          weight = k % 2 ? int'(got[31:16]) : int'(got[15:0]);
+          got = window_pair(weight, current, extension);
+        end else begin
+          got = current;
+        end
+        if (got !== want) fail($sformatf("bench window case %0d y[%0d] %08x, model %08x", c, k, got, want));
+      end
+    end
+
+    // compensator
+    i = 0;
+    cases = vec_comp[i++];
+    for (int c = 0; c < cases; c++) begin
+      key = vec_comp[i++];
+      n = vec_comp[i++];
+      nprb = vec_comp[i++];
+      set = vec_comp[i++];
+      ramp = vec_comp[i++];
+      points = vec_comp[i++];
+      prbs = vec_comp[i++];
+      for (int t = 0; t < 5; t++) taps[16 * t +: 16] = coef_sets[25 * set + 5 * ramp + t][15:0];
+      for (int p = 0; p < points + prbs; p++) begin
+        k = vec_comp[i++];
+        want = vec_comp[i++];
+        sum = 0;
+        for (int m = (p < points ? k : 12 * k); m <= (p < points ? k : 12 * k + 11); m++) begin
+          for (int t = 0; t < 5; t++) begin
+            current = (m + t - 2 >= 0 && m + t - 2 < 12 * nprb) ? fr_sample(n, key, m + t - 2) : 32'd0;
+            values_i[16 * t +: 16] = current[15:0];
+            values_q[16 * t +: 16] = current[31:16];
+          end
+          got = {comp_part(taps, values_q), comp_part(taps, values_i)};
+          sum += power(got);
+        end
+        if (p >= points) got = 32'(sum >> 8);
+        if (got !== want) fail($sformatf("bench compensator case %0d item %0d: %08x, model %08x", c, k, got, want));
+      end
+    end
+
+    // detector
+    i = 0;
+    cases = vec_detect[i++];
+    for (int c = 0; c < cases; c++) begin
+      slot_len = vec_detect[i++];
+      n = vec_detect[i++];
+      for (int t = 0; t < 4; t++) th[t] = vec_detect[i++];
+      nprb = vec_detect[i++];
+      count = vec_detect[i++];
+      aligned = 0;
+      k = 0;
+      decisions = 0;
+      code = 0;
+      over = 0;
+      total = 0;
+      for (int s = 0; s < count; s++) begin
+        key = vec_detect[i++];
+        set = vec_detect[i++];
+        long_flag = vec_detect[i++];
+        if (long_flag) begin
+          aligned = 1;
+          k = 0;
+        end
+        if (!aligned) continue;
+        sum = 0;
+        for (int p = 0; p < nprb; p++) begin
+          q = 0;
+          for (int m = 0; m < 12; m++) q += power(fr_sample(set, key, 12 * p + m));
+          q = q >> 8;
+          sum += q;
+          scratch_acc[p] = k == 0 ? q : (scratch_acc[p] + q > 64'hFFFF_FFFF ? 64'hFFFF_FFFF : scratch_acc[p] + q);
+        end
+        total = k == 0 ? sum : total + sum;
+        k++;
+        if (k >= slot_len) begin
+          decide(total, nprb, n, th[0], th[1], th[2], th[3], code, over);
+          decisions++;
+          k = 0;
+        end
+      end
+      want = vec_detect[i++];
+      if (want !== 32'(code | (over << 4) | (decisions << 16))) fail($sformatf("bench detector case %0d status differs", c));
+      if (vec_detect[i] !== total[31:0] || vec_detect[i + 1] !== total[63:32]) fail($sformatf("bench detector case %0d total differs", c));
+      i += 2;
+      prbs = vec_detect[i++];
+      for (int p = 0; p < prbs; p++) begin
+        k = vec_detect[i++];
+        want = vec_detect[i++];
+        if (want !== scratch_acc[k][31:0]) fail($sformatf("bench detector case %0d PRB %0d differs", c, k));
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Run: workload
+  // ------------------------------------------------------------------
+
+  task automatic test_workload();
+    feed_setup(FEED_STRICT, 0, 0);
+    return_setup(20, 0, 0);
+    load_weights(TABLE_COSINE, -1);
+    load_coef(COEF_SPREAD);
+    csr_wr(ADDR_SLOT_LEN, 2);
+    prog_clear();
+    for (int s = 0; s < 6; s++) begin
+      for (int i = 0; i < 5; i++) begin
+        if (s % 3 == 0) prog_add(s, -1, i == 0 || i == 3, FR_INTERFERER, i < 3 ? 0 : -1);
+        else prog_add(s, (s + i) % 4 + 1, i == 0 || i == 3, FR_HALF);
+      end
+    end
+    measuring = 1;
+    run_programs();
+    wait_quiet();
+    measuring = 0;
+  endtask
+
+  task automatic print_figures();
+    real ingress, back, value;
+    ingress = 2.0;
+    back = 2.0;
+    for (int l = 0; l < 2; l++) begin
+      value = real'(samples_done[l]) / real'(fe_final[l] - fe_first[l] + 1);
+      if (value < ingress) ingress = value;
+      value = fr_cycles[l] > 0 ? real'(ce_done[l]) / real'(fr_cycles[l]) : 0.0;
+      if (value < back) back = value;
+      $display("lane %0d: %0d samples of issued symbols over %0d cycles, %0d subcarriers checked of %0d returned",
+               l, samples_done[l], fe_final[l] - fe_first[l] + 1, ce_done[l], fr_cycles[l]);
+    end
+    if (max_latency > 12) fail($sformatf("start latency %0d cycles", max_latency));
+    $display("FIGURE ingress_per_cycle %0.4f", ingress);
+    $display("FIGURE return_per_cycle %0.4f", back);
+    $display("FIGURE start_latency_cycles %0d", max_latency);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Detector and status reads
+  // ------------------------------------------------------------------
+
+  function automatic logic [11:0] detect_addr(input int s, input int p);
+    return ADDR_DETECT + 12'(1024 * (s / 3) + 4 * (DETECT_WORDS * (s % 3) + p / 4) + p % 4);
+  endfunction
+
+  task automatic check_status();
+    for (int s = 0; s < 6; s++) csr_check(ADDR_RAMP_STAT + 12'(s));
+    for (int l = 0; l < 2; l++) csr_check(ADDR_DROPS + 12'(l));
+  endtask
+
+  task automatic check_detect(input int s, input int first, input int last, input int step = 1);
+    for (int p = first; p <= last; p += step) csr_check(detect_addr(s, p));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: ramps
+  // ------------------------------------------------------------------
+
+  bit r3_stop;
+  int r3_symbols;
+  int r3_writes;
+  bit r3_cover [0:399];
+
+  // Writes RAMP_CFG back to back from 250 samples before the window end
+  // of each symbol until 30 cycles after it starts, then restores it.
+  task automatic r3_writer(input int s);
+    int          id, done, count;
+    logic [31:0] keep, rdata, wdata;
+    longint      a [16], b [16];
+    done = -1;
+    while (!r3_stop) begin
+      id = in_sym[s];
+      if (id >= 0 && id != done && sym_want[id] >= 0 && in_pos[s] >= window_end(sym_long[id], sym_want[id]) - 250) begin
+        done = id;
+        keep = regs[ADDR_RAMP_CFG + s];
+        count = 0;
+        while (!(sym_state[id] == ST_ISSUING && cycle > sym_start[id] + 30) && sym_state[id] != ST_ISSUED
+               && sym_state[id] != ST_ABANDONED && count < 16) begin
+          wdata = 32'(8 | $urandom_range(0, 4));
+          csr_raw(1, ADDR_RAMP_CFG + 12'(s), wdata, rdata, a[count], b[count]);
+          csr_written(ADDR_RAMP_CFG + 12'(s), wdata, a[count], b[count]);
+          count++;
+        end
+        csr_wr(ADDR_RAMP_CFG + 12'(s), keep);
+        r3_symbols++;
+        for (int w = 0; w < count; w++) begin
+          for (longint x = a[w]; x <= b[w]; x++) begin
+            if (sym_e[id][sym_want[id]] - x >= 0 && sym_e[id][sym_want[id]] - x < 400) begin
+              r3_cover[sym_e[id][sym_want[id]] - x] = 1;
+              if (x == a[w]) r3_writes++;
+            end
+          end
+        end
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic test_ramps();
+    int covered;
+    int codes0 [6] = '{2, 4, 3, 1, 0, 4};
+    int longs0 [6] = '{0, 1, 1, 0, 1, 0};
+    int codes5 [6] = '{4, 0, 1, 3, 2, 0};
+    int longs5 [6] = '{1, 0, 1, 0, 0, 1};
+
+    feed_setup(FEED_RANDOM, 0, 0);
+    return_setup(20, 0, 0);
+    load_weights(TABLE_COSINE, 0);
+    load_weights(TABLE_HOT, 1);
+    load_coef(COEF_SPREAD);
+    csr_wr(ADDR_NPRB, 24);
+    csr_wr(ADDR_SLOT_LEN, 1);
+    for (int i = 0; i < 4; i++) csr_wr(ADDR_THRESH + 12'(i), i + 1);
+
+    prog_clear();
+    for (int i = 0; i < 6; i++) begin
+      prog_add(0, (i + 1) % 5, i % 2, FR_HALF);
+      prog_add(1, (i + 3) % 5, (i + 1) % 2, FR_HALF, -2, FE_CYCLIC);
+      prog_key[1][i] = 32'h0c1c_11c0;
+      prog_add(2, codes0[i], longs0[i], FR_EDGES);
+      prog_gap[2][i] = i == 0 ? 0 : 900;
+      prog_add(3, -1, i == 0 || i == 4, i % 2 ? FR_SMALL : FR_INTERFERER, i == 0 ? 0 : -1);
+      prog_delay[3][i] = (i * 137) % 700;
+      prog_add(4, (i + 2) % 5, i % 2, FR_HALF);
+      prog_add(5, codes5[i], longs5[i], FR_HALF);
+      prog_gap[5][i] = i == 0 ? 0 : 900;
+    end
+
+    r3_stop = 0;
+    fork
+      r3_writer(2);
+      r3_writer(5);
+    join_none
+    run_programs();
+    wait_quiet();
+    r3_stop = 1;
+    wait_core(200);
+    covered = 0;
+    for (int x = 0; x < 400; x++) covered += r3_cover[x];
+    $display("ramp writes: %0d symbols, %0d writes in flight in the last 400 cycles before the window end, %0d of 400 offsets covered",
+             r3_symbols, r3_writes, covered);
+    check_status();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: compensator
+  // ------------------------------------------------------------------
+
+  task automatic test_compensator();
+    feed_setup(FEED_STRICT, 0, 0);
+    return_setup(20, 0, 0);
+    load_weights(TABLE_RANDOM, -1);
+    load_coef(COEF_SPREAD);
+
+    // per-ramp taps and band edges; returns held back and released with
+    // staggered starts, so each stream's symbols follow back to back
+    prog_clear();
+    for (int s = 0; s < 6; s++) begin
+      for (int i = 0; i < 2; i++) begin
+        prog_add(s, (s + 2 * i) % 5, 0, (s + i) % 2 ? FR_EDGES : FR_RANDOM);
+        prog_delay[s][i] = (i == 0 ? 13152 : 0) + 37 * (s % 3);
+      end
+    end
+    run_programs();
+    wait_quiet();
+
+    // short symbols whose returns start and end at scattered times
+    csr_wr(ADDR_NPRB, 24);
+    prog_clear();
+    for (int s = 0; s < 6; s++) begin
+      for (int i = 0; i < 3; i++) begin
+        prog_add(s, (s + i + 3) % 5, 0, i == 1 ? FR_EDGES : FR_HALF);
+        prog_delay[s][i] = (2 - i) * 13152 + $urandom_range(0, 700);
+      end
+    end
+    run_programs();
+    wait_quiet();
+
+    // a stream's first symbol starts while another's tail waits
+    prog_clear();
+    for (int l = 0; l < 2; l++) begin
+      prog_add(3 * l, 1, 0, FR_HALF);
+      prog_add(3 * l, 2, 0, FR_EDGES);
+      prog_delay[3 * l][0] = 13152;
+      prog_add(3 * l + 1, 3, 0, FR_EDGES);
+      prog_delay[3 * l + 1][0] = 13152 + 590 + 9 * l;
+      prog_add(3 * l + 2, 4, 0, FR_EDGES);
+      prog_delay[3 * l + 2][0] = 13152;
+    end
+    run_programs();
+    wait_quiet();
+
+    // saturating taps, short symbols, random gaps and ignored tags
+    load_coef(COEF_EXTREME);
+    csr_wr(ADDR_NPRB, 5);
+    return_setup(60, 30, 30);
+    prog_clear();
+    for (int s = 0; s < 6; s++) begin
+      for (int i = 0; i < 2; i++) begin
+        prog_add(s, (s + i + 1) % 5, 0, i ? FR_FULL : FR_EDGES);
+        prog_delay[s][i] = 97 * s;
+      end
+    end
+    run_programs();
+    wait_quiet();
+
+    // unit taps at full scale, one subcarrier block and a full band
+    load_coef(COEF_IDENTITY);
+    csr_wr(ADDR_NPRB, 1);
+    return_setup(20, 0, 0);
+    prog_clear();
+    for (int s = 0; s < 6; s++) begin
+      prog_add(s, s % 2 ? 0 : -1, 0, FR_FULL, 0);
+      prog_add(s, s % 2 ? 0 : -1, 0, FR_FULL, 0);
+      prog_delay[s][0] = 13152;
+    end
+    run_programs();
+    wait_quiet();
+    csr_wr(ADDR_NPRB, 264);
+    prog_clear();
+    for (int s = 0; s < 6; s++) prog_add(s, 0, 0, FR_FULL);
+    run_programs();
+    wait_quiet();
+    check_status();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: detector
+  // ------------------------------------------------------------------
+
+  task automatic detector_setup(input int nprb, input int slot_len, input int margin, input int th1, input int th2,
+                                input int th3, input int th4);
+    csr_wr(ADDR_NPRB, nprb);
+    csr_wr(ADDR_SLOT_LEN, slot_len);
+    csr_wr(ADDR_MARGIN, margin);
+    csr_wr(ADDR_THRESH, th1);
+    csr_wr(ADDR_THRESH + 1, th2);
+    csr_wr(ADDR_THRESH + 2, th3);
+    csr_wr(ADDR_THRESH + 3, th4);
+  endtask
+
+  task automatic test_detector();
+    int id;
+    feed_setup(FEED_STRICT, 0, 0);
+    return_setup(20, 0, 0);
+    load_weights(TABLE_COSINE, -1);
+
+    // decisions, their reach and slot alignment
+    detector_setup(24, 2, 32'h20, 1, 2, 3, 4);
+    prog_clear();
+    prog_add(0, -1, 1, FR_INTERFERER, 0);
+    prog_add(0, -1, 0, FR_INTERFERER, 0);
+    prog_add(0, -1, 0, FR_INTERFERER, 0);
+    prog_add(0, -1, 0, FR_INTERFERER, 3);
+    prog_gap[0][3] = 1500;
+    prog_add(0, -1, 0, FR_SMALL, 3);
+    prog_add(0, -1, 0, FR_SMALL, 3);
+    prog_add(1, 1, 0, FR_INTERFERER);
+    prog_add(1, 1, 1, FR_INTERFERER);
+    prog_add(1, 1, 1, FR_INTERFERER);
+    prog_add(1, 1, 0, FR_INTERFERER);
+    prog_add(1, 1, 1, FR_HALF);
+    prog_add(1, 1, 0, FR_HALF);
+    for (int i = 0; i < 6; i++) begin
+      prog_add(2, 4, 1, FR_INTERFERER);
+      prog_add(3, -1, i == 0, i < 4 ? FR_EDGES : FR_INTERFERER, i < 2 ? 0 : -1);
+      prog_add(4, 2, i % 3 == 0, FR_TONE);
+      prog_add(5, -1, i == 1, FR_HALF, i < 4 ? 0 : -1);
+    end
+    run_programs();
+    wait_quiet();
+    check_status();
+    for (int s = 0; s < 6; s++) check_detect(s, 0, 23);
+
+    // a core reset in mid-slot leaves the stream unaligned
+    detector_setup(24, 3, 32'h20, 1, 2, 3, 4);
+    prog_clear();
+    prog_add(0, -1, 1, FR_INTERFERER, 0);
+    prog_add(0, -1, 0, FR_INTERFERER, 0);
+    prog_add(3, -1, 1, FR_INTERFERER, -1);
+    prog_add(3, -1, 0, FR_INTERFERER, -1);
+    run_programs();
+    id = prog_ids[0][1];
+    while (!(sym_state[id] == ST_ISSUING && cycle > sym_start[id] + 6000)) @(posedge core_clk);
+    core_reset(120.0);
+    return_setup(20, 0, 0);
+    wait_quiet();
+    check_map();
+    check_detect(0, 0, 23);
+    detector_setup(24, 3, 32'h20, 1, 2, 3, 4);
+    prog_clear();
+    prog_add(0, -1, 0, FR_INTERFERER, 0);
+    prog_add(0, -1, 0, FR_SMALL, 0);
+    prog_add(3, -1, 0, FR_INTERFERER, 0);
+    run_programs();
+    wait_quiet();
+    check_status();
+    check_detect(0, 0, 23);
+    prog_clear();
+    prog_add(0, -1, 1, FR_INTERFERER, 0);
+    prog_add(0, -1, 0, FR_INTERFERER, 0);
+    prog_add(0, -1, 0, FR_SMALL, 0);
+    prog_add(3, -1, 0, FR_INTERFERER, 0);
+    prog_add(3, -1, 1, FR_INTERFERER, 0);
+    run_programs();
+    wait_quiet();
+    check_status();
+    check_detect(0, 0, 23);
+    check_detect(3, 0, 23);
+
+    // the longest slot at full scale
+    detector_setup(264, 32, 32'h0f, 4, 16, 48, 96);
+    prog_clear();
+    for (int s = 0; s < 6; s++)
+      for (int i = 0; i < 32; i++)
+        prog_add(s, s < 3 ? -1 : 0, i == 0, s < 3 ? FR_INTERFERER : FR_FULL);
+    run_programs();
+    wait_quiet();
+    check_status();
+    for (int s = 0; s < 6; s++) begin
+      check_detect(s, 0, 4);
+      check_detect(s, 11, 131, 40);
+      check_detect(s, 259, 263);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: registers
+  // ------------------------------------------------------------------
+
+  bit mem_stop;
+  int mem_ops;
+
+  // weight and detector accesses that must not disturb the data path
+  task automatic memory_traffic();
+    int lane;
+    while (!mem_stop) begin
+      lane = $urandom_range(0, 1);
+      case ($urandom_range(0, 6))
+        0: csr_wr(ADDR_WEIGHT + 12'(256 * lane + $urandom_range(120, 255)), $urandom);
+        1: csr_wr(ADDR_WEIGHT2 + 12'($urandom_range(120, 255)), $urandom);
+        2: csr_check(ADDR_WEIGHT + 12'(256 * lane + $urandom_range(0, 255)));
+        3: csr_check(ADDR_WEIGHT2 + 12'($urandom_range(0, 255)));
+        4: csr_check(detect_addr($urandom_range(0, 5), $urandom_range(0, 23)));
+        5: csr_check(ADDR_RAMP_STAT + 12'($urandom_range(0, 5)));
+        default: csr_check(ADDR_DROPS + 12'(lane));
+      endcase
+      mem_ops++;
+    end
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] patterns [3] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5};
+    logic [31:0] value;
+    int          kind;
+
+    // reset values, unused and write-only addresses
+    for (int a = 0; a < 256; a++) csr_check(12'(a));
+    for (int a = 256; a < 1024; a += 23) csr_check(12'(a));
+    for (int a = 12'h600; a < 12'h800; a += 19) csr_check(12'(a));
+
+    // every address of the map, plus unused ones, written with patterns
+    for (int i = 0; i < 3; i++) begin
+      for (int a = 0; a < 256; a++) begin
+        kind = register_kind(12'(a));
+        if (a >= 96 && a % 5 != i) continue;
+        value = patterns[i] ^ (i == 2 ? 32'(a * 32'h0101_0101) : 32'd0);
+        if (kind == KIND_NPRB || kind == KIND_SLOT_LEN) value &= register_mask(12'(a));
+        csr_wr(12'(a), value);
+      end
+      check_map();
+    end
+
+    // clamps
+    for (int v = 0; v < 512; v += (v < 4 || v > 260 && v < 268) ? 1 : 43) begin
+      csr_wr(ADDR_NPRB, v);
+      csr_check(ADDR_NPRB);
+    end
+    for (int v = 0; v < 64; v += (v < 3 || v > 29 && v < 35) ? 1 : 5) begin
+      csr_wr(ADDR_SLOT_LEN, v);
+      csr_check(ADDR_SLOT_LEN);
+    end
+    for (int v = 0; v < 16; v++) begin
+      csr_wr(ADDR_RAMP_CFG + 12'(v % 6), 32'hFFFF_FF00 | v);
+      csr_check(ADDR_RAMP_CFG + 12'(v % 6));
+    end
+    for (int a = 0; a < 96; a++) if (register_kind(12'(a)) != KIND_STATUS && register_kind(12'(a)) != KIND_CONST
+                                      && register_kind(12'(a)) != KIND_UNUSED) csr_wr(12'(a), register_reset(12'(a)));
+    check_map();
+
+    // weight windows, per lane and both lanes
+    for (int l = 0; l < 2; l++)
+      for (int w = 0; w < 256; w++) csr_wr(ADDR_WEIGHT + 12'(256 * l + w), $urandom);
+    for (int l = 0; l < 2; l++)
+      for (int w = l; w < 256; w += 2) csr_check(ADDR_WEIGHT + 12'(256 * l + w));
+    for (int w = 0; w < 256; w += 9) csr_wr(ADDR_WEIGHT2 + 12'(w), $urandom);
+    for (int w = 0; w < 256; w += 9) begin
+      csr_check(ADDR_WEIGHT + 12'(w));
+      csr_check(ADDR_WEIGHT + 12'(256 + w));
+      csr_check(ADDR_WEIGHT2 + 12'(w));
+    end
+
+    // detector windows after traffic, with memory accesses during it
+    load_weights(TABLE_COSINE, -1);
+    feed_setup(FEED_RANDOM, 5, 0);
+    return_setup(20, 5, 0);
+    detector_setup(24, 2, 32'h20, 1, 2, 3, 4);
+    prog_clear();
+    for (int s = 0; s < 6; s++) begin
+      prog_add(s, s % 5, 1, FR_INTERFERER);
+      prog_add(s, (s + 1) % 5, 0, FR_HALF);
+      prog_add(s, (s + 2) % 5, 0, FR_INTERFERER);
+    end
+    mem_stop = 0;
+    fork
+      memory_traffic();
+    join_none
+    run_programs();
+    wait_quiet();
+    mem_stop = 1;
+    wait_core(400);
+    $display("memory accesses during traffic: %0d", mem_ops);
+    check_status();
+    for (int s = 0; s < 6; s++) check_detect(s, 0, 23);
+    for (int s = 0; s < 6; s++) begin
+      csr_wr(detect_addr(s, 5), 32'hFFFF_FFFF);
+      csr_check(detect_addr(s, 5));
+    end
+    csr_wr(ADDR_RAMP_STAT + 1, 32'hFFFF_FFFF);
+    csr_wr(ADDR_DROPS, 32'hFFFF_FFFF);
+    csr_wr(ADDR_ID, 0);
+    check_map();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register transfers cut by resets
+  // ------------------------------------------------------------------
+  // which: 1 core reset, 2 register-port reset, 3 both. The reset pins
+  // fall sub_ns before reg_clk edge `offset` after the edge that raised
+  // csr_req and are held for 80 ns; order picks which one rises first.
+
+  int cut_trials;
+  int cut_early;
+  int cut_late;
+
+  function automatic logic [31:0] after_core_reset(input logic [11:0] addr, input logic [31:0] value);
+    return register_kind(addr) == KIND_WEIGHT ? value : register_reset(addr);
+  endfunction
+
+  task automatic cut_trial(input int which, input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                           input int offset, input real sub_ns, input int order, input bit drop_req);
+    logic [31:0] saved, data, stored, want_read, other;
+    int          n, cf, cr, rf, rr, ack_edge;
+    bit          acked, early, dropped, injected;
+
+    saved = register_kind(addr) == KIND_WEIGHT ? wmem[addr[8]][addr[7:0]] : regs[addr];
+    stored = register_kind(addr) == KIND_WEIGHT ? wdata : stored_value(addr, wdata);
+    csr_acquire();
+    @(posedge reg_clk);
+    csr_req <= 1;
+    csr_write <= write;
+    csr_addr <= addr;
+    csr_wdata <= wdata;
+    injected = 0;
+    fork
+      begin
+        repeat (offset - 1) @(posedge reg_clk);
+        #(10.0 - sub_ns);
+        if (which & 1) core_rst_n = 0;
+        if (which & 2) reg_rst_n = 0;
+        #80.0;
+        if (order == 1 && which == 3) begin
+          core_rst_n = 1;
+          #23.0;
+        end else if (order == 2 && which == 3) begin
+          reg_rst_n = 1;
+          #23.0;
+        end
+        core_rst_n = 1;
+        reg_rst_n = 1;
+        injected = 1;
+      end
+    join_none
+
+    // master
+    n = 0;
+    cf = -1;
+    cr = -1;
+    rf = -1;
+    rr = -1;
+    acked = 0;
+    early = 0;
+    dropped = 0;
+    while (!acked && n < 400) begin
+      @(posedge reg_clk);
+      n++;
+      if (!core_rst_n && cf < 0) cf = n;
+      if (core_rst_n && cf >= 0 && cr < 0) cr = n;
+      if (!reg_rst_n && rf < 0) rf = n;
+      if (reg_rst_n && rf >= 0 && rr < 0) rr = n;
+      if (drop_req && !reg_rst_n) begin
+        csr_req <= 0;
+        dropped = 1;
+        break;
+      end
+      if (csr_ack !== 1'b1) continue;
+      acked = 1;
+      ack_edge = n;
+      data = csr_rdata;
+      if ((cf >= 0 && n <= cf + 3) || (rf >= 0 && n <= rf + 3)) begin
+        early = 1;
+      end else if (cf >= 0 && (cr < 0 || n < cr + 2)) begin
+        fail($sformatf("csr_ack %0d reg_clk cycles into a core reset", n - cf));
+      end else if (rf >= 0 && (rr < 0 || n < rr + 4)) begin
+        fail($sformatf("csr_ack %0d reg_clk cycles into a register-port reset", n - rf));
+      end
+    end
+    if (!acked && !dropped) fail($sformatf("register %03x: transfer cut by a reset never acknowledged", addr));
+    csr_req <= 0;
+
+    // read data and the state the transfer leaves
+    if (acked && !write) begin
+      want_read = saved;
+      if ((which & 1) && !early && cf >= 0) want_read = after_core_reset(addr, saved);
+      if (register_kind(addr) == KIND_WRITE_ONLY || register_kind(addr) == KIND_UNUSED) want_read = 0;
+      if (data !== want_read)
+        fail($sformatf("register %03x read cut by reset %0d at edge %0d: %08x, expected %08x (%s ack)",
+                       addr, which, offset, data, want_read, early ? "early" : "late"));
+    end
+    n = 0;
+    while ((csr_ack !== 1'b0 || !injected) && n < 400) begin
+      @(posedge reg_clk);
+      n++;
+    end
+    if (csr_ack !== 1'b0) fail("csr_ack stuck after a cut transfer");
+    csr_release();
+    repeat (12) @(posedge reg_clk);
+    repeat (10) @(posedge core_clk);
+
+    // model of the register after the trial
+    if (which & 1) saved = after_core_reset(addr, saved);
+    if (write) begin
+      if (dropped) begin
+        csr_raw(0, addr, 0, data, cf, cr);
+        if (data !== saved && data !== stored)
+          fail($sformatf("register %03x after a cut write: %08x, neither %08x nor %08x", addr, data, saved, stored));
+        stored = data;
+      end else if ((which & 1) && (early || cf < 0)) begin
+        stored = after_core_reset(addr, stored);
+      end
+      csr_written(addr, stored, cycle, cycle);
+    end
+    if (trace)
+      $display("trace cut %0d: reset %0d, write %0d, address %03x, edge %0d, %0.1f ns early, ack %0d, core %0d to %0d, port %0d to %0d, early %0d, dropped %0d",
+               cut_trials, which, write, addr, offset, sub_ns, acked ? ack_edge : -1, cf, cr, rf, rr, early, dropped);
+    if (acked && early) cut_early++;
+    else cut_late++;
+    cut_trials++;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: reset_min
+  // ------------------------------------------------------------------
+
+  task automatic test_reset_min();
+    logic [11:0] targets [4] = '{ADDR_MARGIN, ADDR_COEF + 7, ADDR_RAMP_CFG + 4, ADDR_WEIGHT + 12'h1c8};
+    logic [31:0] values  [4] = '{32'h0000_00c3, 32'h0000_b00f, 32'h0000_000b, 32'h3c3c_5a5a};
+    logic [31:0] olds    [4] = '{32'h0000_005a, 32'h0000_1234, 32'h0000_0009, 32'h1111_2222};
+    int          t;
+    for (int which = 1; which <= 3; which++) begin
+      for (int offset = 1; offset <= 10; offset++) begin
+        for (int sub = 0; sub < 2; sub++) begin
+          for (int write = 0; write < 2; write++) begin
+            t = (offset + sub + write) % 4;
+            csr_wr(targets[t], olds[t]);
+            csr_wr(ADDR_SLOT_LEN, 7);
+            csr_wr(ADDR_THRESH + 3, 200);
+            cut_trial(which, write, targets[t], values[t], offset, sub ? 5.2 : 0.3, offset % 3, 0);
+            csr_check(targets[t]);
+            csr_check(ADDR_SLOT_LEN);
+            csr_check(ADDR_THRESH + 3);
+            csr_check(targets[(t + 1) % 4]);
+          end
+        end
+      end
+    end
+    $display("cut transfers: %0d, %0d acknowledged early", cut_trials, cut_early);
+
+    // the block works after minimum-length resets
+    feed_setup(FEED_RANDOM, 0, 0);
+    return_setup(20, 0, 0);
+    load_weights(TABLE_COSINE, -1);
+    prog_clear();
+    for (int s = 0; s < 6; s++) prog_add(s, s % 5, s % 2, FR_HALF);
+    run_programs();
+    wait_quiet();
+    check_map();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: reg_reset
+  // ------------------------------------------------------------------
+
+  task automatic test_reg_reset();
+    logic [31:0] data;
+    feed_setup(FEED_RANDOM, 0, 0);
+    return_setup(20, 0, 0);
+    load_weights(TABLE_COSINE, -1);
+    detector_setup(24, 2, 32'h20, 1, 2, 3, 4);
+    prog_clear();
+    for (int s = 0; s < 6; s++) begin
+      prog_add(s, s % 5, 1, FR_INTERFERER);
+      prog_add(s, (s + 2) % 5, 0, FR_HALF);
+    end
+    start_programs();
+    wait_core(3000);
+
+    // an idle port, then transfers cut at several edges
+    reg_reset(85.0);
+    repeat (8) @(posedge reg_clk);
+    check_map();
+    for (int offset = 1; offset <= 9; offset += 2) begin
+      for (int drop = 0; drop < 2; drop++) begin
+        cut_trial(2, 1, ADDR_WEIGHT + 12'h0d0 + 12'(offset), $urandom, offset, 0.3, 0, drop);
+        cut_trial(2, 0, ADDR_WEIGHT + 12'h1e0, 0, offset, 4.1, 0, drop);
+        cut_trial(2, 1, ADDR_WEIGHT + 12'h1f0 + 12'(offset), $urandom, offset, 2.2, 0, drop);
+        cut_trial(2, 0, ADDR_SLOT_LEN, 0, offset + 1, 7.7, 0, drop);
+      end
+    end
+
+    // a request raised in the first cycle after the reset ends
+    reg_reset(80.0);
+    csr_rd(ADDR_SLOT_LEN, data);
+    reg_reset(80.0);
+    fork
+      reg_reset(90.0);
+    join_none
+    #20.0;
+    ack_strict = 0;
+    csr_rd(ADDR_NPRB, data);
+    ack_strict = 1;
+    while (programs_running > 0) @(posedge core_clk);
+    wait_quiet();
+    check_map();
+    check_status();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: core_reset
+  // ------------------------------------------------------------------
+
+  // the front end drops the symbols it was sending
+  function automatic void feed_abort();
+    for (int s = 0; s < 6; s++) fd_sym[s] = -1;
+  endfunction
+
+  task automatic pending_read(input logic [11:0] addr);
+    logic [31:0] data;
+    while (core_rst_n) @(posedge reg_clk);
+    repeat (2) @(posedge reg_clk);
+    ack_strict = 0;
+    csr_rd(addr, data);
+    ack_strict = 1;
+  endtask
+
+  task automatic test_core_reset();
+    int          id;
+    logic [31:0] data;
+    feed_setup(FEED_RANDOM, 0, 0);
+    return_setup(20, 0, 0);
+    load_weights(TABLE_COSINE, -1);
+    detector_setup(24, 1, 32'h20, 1, 2, 3, 4);
+
+    // lane 1 accumulators that the reset must keep
+    prog_clear();
+    for (int s = 3; s < 6; s++) prog_add(s, s - 2, 1, FR_INTERFERER);
+    run_programs();
+    wait_quiet();
+    for (int s = 3; s < 6; s++) check_detect(s, 0, 23);
+
+    // reset while lane 0 sends, issues and the FFT model returns
+    csr_wr(ADDR_NPRB, 264);
+    prog_clear();
+    for (int s = 0; s < 3; s++) begin
+      prog_add(s, s + 1, 1, FR_HALF);
+      prog_add(s, s + 2, 0, FR_HALF, -1);
+      prog_add(s, s + 3, 0, FR_HALF, -1);
+    end
+    start_programs();
+    id = -1;
+    while (id < 0 || !(sym_state[id] == ST_ISSUING && cycle > sym_start[id] + 1500)) begin
+      @(posedge core_clk);
+      id = prog_ids[0][1];
+    end
+    if (fa_sym[0] < 0 && fa_sym[1] < 0) fail("bench: the FFT model was not returning at the reset");
+    fork
+      pending_read(ADDR_SLOT_LEN);
+    join_none
+    fork
+      begin
+        while (core_rst_n) @(posedge core_clk);
+        feed_abort();
+      end
+    join_none
+    core_reset(150.0);
+    fork
+      begin
+        #4.0;
+        csr_rd(ADDR_MARGIN, data);
+      end
+    join_none
+    wait_core(400);
+    check_map();
+    for (int s = 3; s < 6; s++) check_detect(s, 0, 23);
+    detector_setup(24, 1, 32'h20, 1, 2, 3, 4);
+    while (programs_running > 0) @(posedge core_clk);
+    wait_quiet();
+    check_status();
+
+    // reset while returns and ce tails are in flight, sending on
+    prog_clear();
+    for (int s = 0; s < 6; s++) begin
+      prog_add(s, (s + 1) % 5, s % 2, FR_INTERFERER);
+      prog_add(s, (s + 3) % 5, 0, FR_HALF, -1);
+    end
+    for (int s = 0; s < 6; s++) prog_delay[s][0] = 13152 + 11 * s;
+    start_programs();
+    id = -1;
+    while (id < 0 || fa_sym[0] < 0 || fa_k[0] < 100) begin
+      @(posedge core_clk);
+      id = prog_ids[0][1];
+    end
+    core_reset(100.0);
+    detector_setup(24, 2, 32'h20, 1, 2, 3, 4);
+    while (programs_running > 0) @(posedge core_clk);
+    wait_quiet();
+    check_status();
+
+    // an idle reset, and traffic from the first cycle after it
+    prog_clear();
+    for (int s = 0; s < 6; s++) prog_add(s, 4 - s % 5, 1, FR_INTERFERER);
+    core_reset(90.0);
+    run_programs();
+    wait_quiet();
+    check_map();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: protocol
+  // ------------------------------------------------------------------
+
+  function automatic int custom_symbol(input int s, input int ramp, input bit long_flag, input int length,
+                                       input int pre = 0, input int extra = 0, input int ret_extra = 0);
+    int id;
+    id = sym_alloc(s / 3, s % 3);
+    sym_long[id] = long_flag;
+    sym_length[id] = length;
+    sym_want[id] = ramp;
+    sym_pre[id] = pre;
+    sym_extra[id] = extra;
+    sym_ret_extra[id] = ret_extra;
+    sym_fr_mode[id] = FR_HALF;
+    fe_push(id);
+    return id;
+  endfunction
+
+  task automatic test_protocol();
+    int ids [5];
+    int e;
+    feed_setup(FEED_RANDOM, 10, 0);
+    feed_tag3_pct[0] = 40;
+    return_setup(20, 10, 25);
+    return_junk[0] = 40;
+    return_junk[1] = 25;
+    load_weights(TABLE_COSINE, -1);
+    detector_setup(24, 2, 32'h20, 1, 2, 3, 4);
+    for (int s = 0; s < 6; s++) set_ramp(s, s == 1 ? 1 : 2);
+
+    // record overflow: five symbols inside the FFT
+    for (int i = 0; i < 5; i++) begin
+      ids[i] = custom_symbol(0, 2, i == 0, full_length(i == 0));
+      sym_fft_delay[ids[i]] = (4 - i) * 13500 + 300;
+    end
+
+    // abandoned symbols and samples outside a symbol
+    e = window_end(0, 1);
+    void'(custom_symbol(1, 1, 0, 3000, 25));
+    void'(custom_symbol(1, 1, 0, e));
+    void'(custom_symbol(1, 1, 1, 2000));
+    void'(custom_symbol(1, 1, 0, e + 1));
+    void'(custom_symbol(1, 1, 0, full_length(0), 0, 40));
+    void'(custom_symbol(1, 1, 1, full_length(1), 30, 0, 17));
+
+    // subcarriers past the band
+    for (int i = 0; i < 3; i++) void'(custom_symbol(2, 2, i == 0, full_length(i == 0), i == 0 ? 60 : 0, 0, 5 + 40 * i));
+
+    // returns of symbols never issued
+    void'(inject_return(1, 0, 50));
+    for (int i = 0; i < 3; i++) void'(custom_symbol(3, 2, i == 1, full_length(i == 1), 0, 0, 3));
+    for (int i = 0; i < 3; i++) void'(custom_symbol(4, 2, 0, full_length(0), 0, 0, 12));
+    for (int i = 0; i < 3; i++) void'(custom_symbol(5, 2, 1, full_length(1)));
+    wait_issued(ids[4]);
+    wait_quiet();
+    void'(inject_return(1, 1, 10));
+    void'(inject_return(0, 2, 10));
+    wait_quiet();
+    check_status();
+    for (int s = 0; s < 6; s++) check_detect(s, 0, 23);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main
+  // ------------------------------------------------------------------
+
+  string test_name;
+
+  task automatic watchdog(input longint limit);
+    while (cycle < limit) @(posedge core_clk);
+    fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, limit));
+    $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  function automatic longint run_limit(input string name);
+    case (name)
+      "detector":  return 900000;
+      "compensator": return 500000;
+      "registers": return 800000;
+      "reset_min": return 500000;
+      default:     return 300000;
+    endcase
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    trace = $test$plusargs("trace");
+    read_cases();
+    model_check();
+    fork
+      watchdog(run_limit(test_name));
+    join_none
+    power_up();
+    case (test_name)
+      "workload":    test_workload();
+      "ramps":       test_ramps();
+      "compensator": test_compensator();
+      "detector":    test_detector();
+      "registers":   test_registers();
+      "core_reset":  test_core_reset();
+      "reg_reset":   test_reg_reset();
+      "reset_min":   test_reset_min();
+      "protocol":    test_protocol();
+      default:       fail($sformatf("unknown run %s", test_name));
+    endcase
+    wait_quiet(200);
+    sb_final();
+    if (test_name == "workload") print_figures();
+    $display("run %s: %0d cycles, %0d and %0d symbols issued, %0d and %0d returned, %0d slot decisions, %0d core resets",
+             test_name, cycle, issued_count[0], issued_count[1], returned_count[0], returned_count[1], slot_decisions,
+             core_resets);
+    $display("register reads: %0d checked, %0d with open content; ce tails in own slots %0d, other streams' slots %0d, free cycles %0d",
+             reads_checked, reads_open, tails_own, tails_other, tails_free);
+    if (errors > 0) $display("BENCH FAIL %0d errors", errors);
+    else $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

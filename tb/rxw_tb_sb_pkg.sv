@@ -1,0 +1,1404 @@
+// ====================================================================
+// rxw_tb_sb_pkg.sv   Stimulus state and scoreboards of the rxw testbench
+// ====================================================================
+
+package rxw_tb_sb_pkg;
+
+  import rxw_tb_pkg::*;
+
+  // ------------------------------------------------------------------
+  // Sizes
+  // ------------------------------------------------------------------
+
+  localparam int NSYM    = 2048;
+  localparam int NCTX    = 256;
+  localparam int NDESC   = 1024;
+  localparam int NITEM   = 20;
+  localparam int HDEPTH  = 8;
+  localparam int NSNAP   = 8;
+  localparam longint NEVER = 64'sh4000_0000_0000_0000;
+  localparam longint LONG_AGO = -64'sh4000_0000_0000_0000;
+  localparam int DECISION_BOUND = 1000;
+  localparam logic [31:0] UNKNOWN = 32'hFFFF_FFFF;
+
+  // history items
+  localparam int ITEM_CFG  = 0;
+  localparam int ITEM_DEC  = 6;
+  localparam int ITEM_STAT = 12;
+  localparam int ITEM_DROP = 18;
+
+  // ------------------------------------------------------------------
+  // Run state
+  // ------------------------------------------------------------------
+
+  longint cycle;
+  int     errors;
+  int     fail_limit = 40;
+  bit     trace;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= fail_limit) $display("BENCH FAIL cycle %0d: %s", cycle, text);
+    if (errors == fail_limit) $display("BENCH FAIL later failures are only counted");
+  endfunction
+
+  function automatic void note(input string text);
+    $display("note cycle %0d: %s", cycle, text);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Core reset tracking
+  // ------------------------------------------------------------------
+  // Edges are numbered by cycle. core_fall is the first edge after the
+  // pin fell, core_rise the first edge after it rose.
+
+  bit     core_low  = 1;
+  longint core_fall = 0;
+  longint core_rise = -1;
+  bit     core_seen_reset;
+  bit     start_hold;
+  int     core_resets;
+
+  function automatic bit core_accepting();
+    if (core_low) return 0;
+    if (cycle < core_rise + 6) return 0;
+    return 1;
+  endfunction
+
+  // outputs may still follow the state before the reset
+  function automatic bit loose();
+    return core_low && cycle <= core_fall + 4;
+  endfunction
+
+  // the driver decides at edge c the transfer sampled at edge c+1
+  function automatic bit starts_held();
+    if (start_hold || core_low) return 1;
+    if (cycle + 1 < core_rise + 6) return 1;
+    return 0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Register model
+  // ------------------------------------------------------------------
+
+  logic [31:0] regs [0:95];
+  logic [31:0] wmem [2][256];
+  bit          wknown [2][256];
+
+  function automatic void regs_reset();
+    for (int a = 0; a < 96; a++) regs[a] = register_reset(12'(a));
+  endfunction
+
+  function automatic int nprb_value();
+    return int'(regs[ADDR_NPRB]);
+  endfunction
+
+  function automatic int slot_len_value();
+    return int'(regs[ADDR_SLOT_LEN]);
+  endfunction
+
+  function automatic logic [15:0] coef_value(input int ramp, input int tap);
+    return regs[int'(ADDR_COEF) + 5 * ramp + tap][15:0];
+  endfunction
+
+  function automatic int weight_value(input int lane, input int ramp, input int n);
+    int word;
+    word = ramp_base(ramp) + n / 2;
+    if (!wknown[lane][word]) begin
+      fail($sformatf("bench: lane %0d ramp %0d uses weight word %0d before it was written", lane, ramp, word));
+      return 0;
+    end
+    return (n % 2) ? int'(wmem[lane][word][31:16]) : int'(wmem[lane][word][15:0]);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Values with uncertain change times
+  // ------------------------------------------------------------------
+  // Entry i of an item holds a value that the design takes somewhere in
+  // [h_lo, h_hi]. It may be seen from h_lo[i] upto h_hi[i+1].
+
+  logic [31:0] h_val [NITEM][HDEPTH];
+  longint      h_lo  [NITEM][HDEPTH];
+  longint      h_hi  [NITEM][HDEPTH];
+  int          h_n   [NITEM];
+
+  function automatic void h_reset(input int item, input logic [31:0] value);
+    h_n[item] = 1;
+    h_val[item][0] = value;
+    h_lo[item][0] = LONG_AGO;
+    h_hi[item][0] = LONG_AGO;
+  endfunction
+
+  function automatic void h_drop_oldest(input int item);
+    for (int i = 0; i + 1 < h_n[item]; i++) begin
+      h_val[item][i] = h_val[item][i + 1];
+      h_lo[item][i] = h_lo[item][i + 1];
+      h_hi[item][i] = h_hi[item][i + 1];
+    end
+    h_n[item]--;
+    h_lo[item][0] = LONG_AGO;
+  endfunction
+
+  function automatic void h_push(input int item, input logic [31:0] value, input longint lo, input longint hi);
+    while (h_n[item] > 1 && h_hi[item][1] < cycle - 20000) h_drop_oldest(item);
+    if (h_n[item] == HDEPTH) h_drop_oldest(item);
+    h_val[item][h_n[item]] = value;
+    h_lo[item][h_n[item]] = lo;
+    h_hi[item][h_n[item]] = hi;
+    h_n[item]++;
+  endfunction
+
+  function automatic logic [31:0] h_last(input int item);
+    return h_val[item][h_n[item] - 1];
+  endfunction
+
+  function automatic bit h_possible(input int item, input logic [31:0] value, input longint a, input longint b);
+    longint upto;
+    for (int i = 0; i < h_n[item]; i++) begin
+      upto = (i + 1 < h_n[item]) ? h_hi[item][i + 1] : NEVER;
+      if ((h_val[item][i] == value || h_val[item][i] == UNKNOWN) && h_lo[item][i] <= b && upto >= a) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic string h_list(input int item, input longint a, input longint b);
+    string text;
+    longint upto;
+    text = "";
+    for (int i = 0; i < h_n[item]; i++) begin
+      upto = (i + 1 < h_n[item]) ? h_hi[item][i + 1] : NEVER;
+      if (h_lo[item][i] <= b && upto >= a) text = {text, $sformatf(" %08x", h_val[item][i])};
+    end
+    return text;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Queues
+  // ------------------------------------------------------------------
+
+  localparam int QDEPTH  = 64;
+  localparam int Q_FE    = 0;
+  localparam int Q_REC   = 6;
+  localparam int Q_FFT   = 12;
+  localparam int Q_TAIL  = 18;
+  localparam int Q_FIRST = 24;
+  localparam int NQ      = 30;
+
+  int q_buf  [NQ][QDEPTH];
+  int q_head [NQ];
+  int q_len  [NQ];
+
+  function automatic int q_size(input int q);
+    return q_len[q];
+  endfunction
+
+  function automatic void q_push(input int q, input int value);
+    if (q_len[q] == QDEPTH) begin
+      fail($sformatf("bench: queue %0d full", q));
+      return;
+    end
+    q_buf[q][(q_head[q] + q_len[q]) % QDEPTH] = value;
+    q_len[q]++;
+  endfunction
+
+  function automatic int q_front(input int q);
+    return q_buf[q][q_head[q]];
+  endfunction
+
+  function automatic int q_pop(input int q);
+    int value;
+    value = q_buf[q][q_head[q]];
+    q_head[q] = (q_head[q] + 1) % QDEPTH;
+    q_len[q]--;
+    return value;
+  endfunction
+
+  function automatic void q_clear(input int q);
+    q_len[q] = 0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Symbols
+  // ------------------------------------------------------------------
+
+  localparam int ST_NEW       = 0;
+  localparam int ST_RECEIVING = 1;
+  localparam int ST_PENDING   = 2;
+  localparam int ST_ISSUING   = 3;
+  localparam int ST_ISSUED    = 4;
+  localparam int ST_ABANDONED = 5;
+  localparam int ST_INJECTED  = 6;
+
+  int          sym_count;
+  int          sym_lane     [NSYM];
+  int          sym_tag      [NSYM];
+  bit          sym_long     [NSYM];
+  int          sym_fe_mode  [NSYM];
+  logic [31:0] sym_fe_key   [NSYM];
+  int          sym_fr_mode  [NSYM];
+  logic [31:0] sym_fr_key   [NSYM];
+  int          sym_length   [NSYM];
+  int          sym_gap      [NSYM];
+  int          sym_pre      [NSYM];
+  int          sym_extra    [NSYM];
+  int          sym_ret_extra[NSYM];
+  int          sym_fft_delay[NSYM];
+  int          sym_state    [NSYM];
+  int          sym_mask     [NSYM];
+  int          sym_want     [NSYM];
+  longint      sym_e        [NSYM][5];
+  longint      sym_fe_start [NSYM];
+  longint      sym_start    [NSYM];
+  longint      sym_ready    [NSYM];
+  int          sym_samples  [NSYM];
+  bit          sym_optional [NSYM];
+  bit          sym_bad      [NSYM];
+
+  function automatic int sym_alloc(input int lane, input int tag);
+    int id;
+    id = sym_count % NSYM;
+    sym_count++;
+    sym_lane[id] = lane;
+    sym_tag[id] = tag;
+    sym_long[id] = 0;
+    sym_fe_mode[id] = FE_RANDOM;
+    sym_fe_key[id] = symbol_key(32'h5eed, 3 * lane + tag, sym_count);
+    sym_fr_mode[id] = FR_RANDOM;
+    sym_fr_key[id] = symbol_key(32'hf00d, 3 * lane + tag, sym_count);
+    sym_length[id] = 0;
+    sym_gap[id] = 0;
+    sym_pre[id] = 0;
+    sym_extra[id] = 0;
+    sym_ret_extra[id] = 0;
+    sym_fft_delay[id] = 0;
+    sym_state[id] = ST_NEW;
+    sym_mask[id] = 0;
+    sym_want[id] = -1;
+    for (int r = 0; r < 5; r++) sym_e[id][r] = -1;
+    sym_fe_start[id] = -1;
+    sym_start[id] = -1;
+    sym_ready[id] = NEVER;
+    sym_samples[id] = 0;
+    sym_optional[id] = 0;
+    sym_bad[id] = 0;
+    return id;
+  endfunction
+
+  function automatic int full_length(input bit long_flag);
+    return prefix_length(long_flag) + FFT_SIZE;
+  endfunction
+
+  function automatic string mask_text(input int mask);
+    string text;
+    text = "";
+    for (int r = 0; r < 5; r++) if (mask[r]) text = {text, $sformatf("%0d", r)};
+    return text;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Front-end driver
+  // ------------------------------------------------------------------
+
+  localparam int FEED_STRICT = 0;
+  localparam int FEED_RANDOM = 1;
+  int     fd_sym   [6];
+  int     fd_stage [6];
+  int     fd_pos   [6];
+  longint fd_last  [6];
+  longint fd_wait  [6];
+  int     feed_mode [2];
+  int     feed_idle_pct [2];
+  int     feed_tag3_pct [2];
+  longint fe_first [2];
+  longint fe_final [2];
+  longint fe_sent  [2];
+  bit     measuring;
+
+  function automatic void fe_push(input int id);
+    q_push(Q_FE + 3 * sym_lane[id] + sym_tag[id], id);
+  endfunction
+
+  function automatic bit fe_stream_ready(input int s, input longint next);
+    int id;
+    if (next - fd_last[s] < 3) return 0;
+    if (fd_sym[s] < 0) begin
+      if (q_size(Q_FE + s) == 0) return 0;
+      id = q_front(Q_FE + s);
+      return sym_gap[id] == 0 && sym_pre[id] == 0 ? !starts_held() : 1;
+    end
+    if (fd_stage[s] == 0) return next >= fd_wait[s] && (sym_pre[fd_sym[s]] > 0 || !starts_held());
+    if (fd_stage[s] == 2 && fd_pos[s] == 0) return !starts_held();
+    return 1;
+  endfunction
+
+  function automatic void fe_drive(input int lane, output bit valid, output logic [1:0] tag, output bit start,
+                                   output bit long_flag, output logic [31:0] data, output int src, output int pos);
+    longint next;
+    int     pick, s, id, count;
+    int     ready [3];
+    next = cycle + 1;
+    valid = 0;
+    tag = 2'($urandom_range(0, 3));
+    start = $urandom_range(0, 1);
+    long_flag = $urandom_range(0, 1);
+    data = $urandom;
+    src = -1;
+    pos = -1;
+
+    // stream choice
+    pick = -1;
+    count = 0;
+    for (int t = 0; t < 3; t++) begin
+      ready[t] = fe_stream_ready(3 * lane + t, next);
+      if (ready[t]) count++;
+    end
+    if (feed_mode[lane] == FEED_STRICT) begin
+      if (ready[next % 3]) pick = int'(next % 3);
+    end else if (count > 0 && $urandom_range(0, 99) >= feed_idle_pct[lane]) begin
+      pick = $urandom_range(0, count - 1);
+      for (int t = 0; t < 3; t++) begin
+        if (ready[t]) begin
+          if (pick == 0) begin
+            pick = t;
+            break;
+          end
+          pick--;
+        end
+      end
+    end
+    if (pick < 0) begin
+      if (feed_tag3_pct[lane] > 0 && $urandom_range(0, 99) < feed_tag3_pct[lane]) begin
+        valid = 1;
+        tag = 3;
+      end
+      return;
+    end
+
+    // next transfer of the stream
+    s = 3 * lane + pick;
+    if (fd_sym[s] < 0) begin
+      fd_sym[s] = q_pop(Q_FE + s);
+      fd_stage[s] = 0;
+      fd_pos[s] = 0;
+      fd_wait[s] = next + sym_gap[fd_sym[s]];
+    end
+    id = fd_sym[s];
+    if (fd_stage[s] == 0) begin
+      if (next < fd_wait[s]) return;
+      fd_stage[s] = sym_pre[id] > 0 ? 1 : 2;
+    end
+    if (fd_stage[s] == 2 && fd_pos[s] == 0 && starts_held()) return;
+    valid = 1;
+    tag = 2'(pick);
+    fd_last[s] = next;
+    if (fd_stage[s] == 1) begin
+      start = 0;
+      fd_pos[s]++;
+      if (fd_pos[s] == sym_pre[id]) begin
+        fd_stage[s] = 2;
+        fd_pos[s] = 0;
+      end
+    end else if (fd_stage[s] == 2) begin
+      start = fd_pos[s] == 0;
+      if (start) long_flag = sym_long[id];
+      data = fe_sample(sym_fe_mode[id], sym_fe_key[id], sym_long[id], fd_pos[s]);
+      src = id;
+      pos = fd_pos[s];
+      fd_pos[s]++;
+      if (fd_pos[s] == sym_length[id]) begin
+        fd_stage[s] = 3;
+        fd_pos[s] = 0;
+      end
+    end else begin
+      start = 0;
+      fd_pos[s]++;
+    end
+    if (fd_stage[s] == 3 && fd_pos[s] >= sym_extra[id]) fd_sym[s] = -1;
+
+    if (measuring) begin
+      if (fe_first[lane] < 0) fe_first[lane] = next;
+      fe_final[lane] = next;
+      fe_sent[lane]++;
+    end
+  endfunction
+
+  function automatic bit fe_busy();
+    for (int s = 0; s < 6; s++) if (fd_sym[s] >= 0 || q_size(Q_FE + s) > 0) return 1;
+    return 0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Ramp selection
+  // ------------------------------------------------------------------
+
+  function automatic int ramp_candidates(input int s, input longint at);
+    int mask;
+    logic [31:0] cfg, dec;
+    mask = 0;
+    for (int i = 0; i < h_n[ITEM_CFG + s]; i++) begin
+      cfg = h_val[ITEM_CFG + s][i];
+      if (!h_possible(ITEM_CFG + s, cfg, at, at)) continue;
+      if (cfg[3]) begin
+        mask |= 1 << cfg[2:0];
+      end else begin
+        for (int j = 0; j < h_n[ITEM_DEC + s]; j++) begin
+          dec = h_val[ITEM_DEC + s][j];
+          if (!h_possible(ITEM_DEC + s, dec, at, at)) continue;
+          mask |= dec == UNKNOWN ? 5'b11111 : 1 << dec[2:0];
+        end
+      end
+    end
+    return mask;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Ingress model
+  // ------------------------------------------------------------------
+
+  int in_sym   [6];
+  int in_pos   [6];
+  int pend_sym [6];
+
+  function automatic void abandon(input int s);
+    int id, reached;
+    id = in_sym[s];
+    reached = 0;
+    for (int r = 0; r < 5; r++) if (sym_mask[id][r] && sym_e[id][r] >= 0) reached |= 1 << r;
+    if (reached == 0) begin
+      sym_state[id] = ST_ABANDONED;
+    end else if (reached != sym_mask[id]) begin
+      sym_mask[id] = reached;
+      sym_optional[id] = 1;
+    end
+    in_sym[s] = -1;
+  endfunction
+
+  function automatic void fe_accept(input int lane, input bit valid, input logic [1:0] tag, input bit start,
+                                    input bit long_flag, input int src, input int pos);
+    int s, id, last;
+    if (!valid || tag == 3 || !core_accepting()) return;
+    s = 3 * lane + tag;
+    if (start) begin
+      if (src < 0 || pos != 0) begin
+        fail($sformatf("bench: fe_start on stream %0d without a symbol", s));
+        return;
+      end
+      if (in_sym[s] >= 0) abandon(s);
+      id = src;
+      in_sym[s] = id;
+      in_pos[s] = 0;
+      sym_state[id] = ST_RECEIVING;
+      sym_fe_start[id] = cycle;
+      sym_mask[id] = ramp_candidates(s, cycle);
+      if (sym_want[id] >= 0 && sym_mask[id] != (1 << sym_want[id]))
+        fail($sformatf("bench: stream %0d symbol %0d meant for ramp %0d latches ramps {%s}",
+                       s, id, sym_want[id], mask_text(sym_mask[id])));
+    end
+    if (in_sym[s] < 0) return;
+    id = in_sym[s];
+    if (src != id || pos != in_pos[s]) begin
+      fail($sformatf("bench: fe driver and model out of step on stream %0d", s));
+      in_sym[s] = -1;
+      return;
+    end
+    for (int r = 0; r < 5; r++) begin
+      if (sym_mask[id][r] && in_pos[s] == window_end(sym_long[id], r)) begin
+        sym_e[id][r] = cycle;
+        if (pend_sym[s] != id) begin
+          if (pend_sym[s] >= 0) fail($sformatf("stream %0d: two symbols wait for issue", s));
+          pend_sym[s] = id;
+          sym_state[id] = ST_PENDING;
+        end
+      end
+    end
+    in_pos[s]++;
+    sym_samples[id]++;
+    last = full_length(sym_long[id]);
+    if (in_pos[s] == last) in_sym[s] = -1;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Issue checker
+  // ------------------------------------------------------------------
+
+  int          iss_sym [6];
+  longint      iss_c0  [6];
+  int          ready_latency [2];
+  int          latency_spread;
+  logic [15:0] busy_hist [2];
+  int          start_hist [2][16];
+  int          max_latency;
+  int          issued_count [2];
+  longint      samples_done [2];
+  int          overflows [2];
+  int          drops [2];
+  int          fft_latency [2];
+
+  function automatic logic [31:0] fi_expected(input int id, input int ramp, input int n);
+    int          first, length, lane;
+    logic [31:0] current, extension;
+    lane = sym_lane[id];
+    first = window_start(sym_long[id]);
+    length = ramp_length(ramp);
+    current = fe_sample(sym_fe_mode[id], sym_fe_key[id], sym_long[id], first + n);
+    if (n >= length) return current;
+    extension = fe_sample(sym_fe_mode[id], sym_fe_key[id], sym_long[id], first + FFT_SIZE + n);
+    return window_pair(weight_value(lane, ramp, n), current, extension);
+  endfunction
+
+  function automatic bit fi_value_check(input int id, input int n, input logic [31:0] data);
+    int keep, first;
+    logic [31:0] want;
+    if (sym_bad[id]) return 0;
+    keep = 0;
+    first = -1;
+    for (int r = 0; r < 5; r++) begin
+      if (!sym_mask[id][r]) continue;
+      if (first < 0) begin
+        first = r;
+        want = fi_expected(id, r, n);
+        if (want === data) keep |= 1 << r;
+      end else if (fi_expected(id, r, n) === data) begin
+        keep |= 1 << r;
+      end
+    end
+    if (keep == 0) begin
+      fail($sformatf("fi lane %0d stream %0d symbol %0d y[%0d]: expected %08x (ramp %0d of {%s}), seen %08x",
+                     sym_lane[id], sym_tag[id], id, n, want, first, mask_text(sym_mask[id]), data));
+      sym_bad[id] = 1;
+      return 0;
+    end
+    sym_mask[id] = keep;
+    return 1;
+  endfunction
+
+  function automatic void drops_changed(input int lane);
+    h_push(ITEM_DROP + lane, {16'(overflows[lane]), 16'(drops[lane])}, cycle - 40, cycle + 200);
+  endfunction
+
+  function automatic void fi_start_check(input int lane, input logic [1:0] tag, input logic [31:0] data, input bit lax);
+    int     s, id, keep, latency, first;
+    longint e, x;
+    bit     solo;
+    string  why;
+    s = 3 * lane + tag;
+    id = pend_sym[s];
+    if (id < 0) begin
+      if (!lax) fail($sformatf("fi_start on lane %0d stream %0d with no symbol past its window end", lane, tag));
+      return;
+    end
+
+    // candidates by latency and y[0]
+    keep = 0;
+    e = -1;
+    why = "";
+    for (int r = 0; r < 5; r++) begin
+      if (!sym_mask[id][r]) continue;
+      if (sym_e[id][r] < 0 || cycle - sym_e[id][r] < 1 || cycle - sym_e[id][r] > 12) begin
+        why = {why, $sformatf(" ramp %0d: start %0d cycles after E", r, sym_e[id][r] < 0 ? -1 : cycle - sym_e[id][r])};
+        continue;
+      end
+      if (fi_expected(id, r, 0) !== data) begin
+        why = {why, $sformatf(" ramp %0d: y[0] %08x", r, fi_expected(id, r, 0))};
+        continue;
+      end
+      keep |= 1 << r;
+      if (e < 0 || sym_e[id][r] < e) e = sym_e[id][r];
+    end
+    pend_sym[s] = -1;
+    iss_sym[s] = id;
+    iss_c0[s] = cycle;
+    sym_start[id] = cycle;
+    sym_state[id] = ST_ISSUING;
+    if (keep == 0) begin
+      fail($sformatf("fi_start lane %0d stream %0d symbol %0d rejected (seen %08x):%s", lane, tag, id, data, why));
+      sym_bad[id] = 1;
+    end else begin
+      sym_mask[id] = keep;
+      latency = int'(cycle - e);
+      if (trace) $display("trace %0d: lane %0d stream %0d symbol %0d starts, ramp {%s}, long %0d, latency %0d",
+                          cycle, lane, tag, id, mask_text(keep), sym_long[id], latency);
+      if (latency > max_latency) max_latency = latency;
+
+      // phase rule against the ready latency of the lane
+      solo = 1;
+      for (int t = 0; t < 3; t++) if (t != tag && (iss_sym[3 * lane + t] >= 0 || pend_sym[3 * lane + t] >= 0)) solo = 0;
+      if (ready_latency[lane] < 0) begin
+        if (solo) ready_latency[lane] = latency;
+      end else if (latency < ready_latency[lane]) begin
+        note($sformatf("lane %0d: start latency %0d below the learned %0d", lane, latency, ready_latency[lane]));
+        latency_spread++;
+        ready_latency[lane] = latency;
+      end else begin
+        for (x = e + ready_latency[lane]; x < cycle; x++) begin
+          if (cycle - 1 - x > 15) continue;
+          if (!busy_hist[lane][cycle - 1 - x])
+            fail($sformatf("lane %0d stream %0d: ready at cycle %0d but left the free cycle %0d unused (start %0d)",
+                           lane, tag, e + ready_latency[lane], x, cycle));
+          else if (start_hist[lane][cycle - 1 - x] > int'(tag))
+            fail($sformatf("lane %0d: stream %0d started at %0d ahead of ready stream %0d",
+                           lane, start_hist[lane][cycle - 1 - x], x, tag));
+        end
+      end
+    end
+
+    // ramp record and FFT
+    if (q_size(Q_REC + s) >= RECORD_DEPTH) begin
+      if (overflows[lane] < 65535) overflows[lane]++;
+      drops_changed(lane);
+    end else begin
+      q_push(Q_REC + s, id);
+    end
+    q_push(Q_FFT + s, id);
+    sym_ready[id] = cycle + 3 * (FFT_SIZE - 1) + fft_latency[lane] + sym_fft_delay[id];
+  endfunction
+
+  function automatic void fi_check(input int lane, input bit valid, input logic [1:0] tag, input bit start,
+                                   input logic [3:0] exponent, input logic [31:0] data);
+    int  due, s, id, n, started;
+    bit  lax;
+    lax = loose();
+    due = -1;
+    started = -1;
+    for (int t = 0; t < 3; t++) begin
+      s = 3 * lane + t;
+      if (iss_sym[s] >= 0 && (cycle - iss_c0[s]) % 3 == 0) due = t;
+    end
+
+    if (due >= 0) begin
+      s = 3 * lane + due;
+      id = iss_sym[s];
+      n = int'((cycle - iss_c0[s]) / 3);
+      if (!valid) begin
+        if (!lax) fail($sformatf("fi lane %0d stream %0d symbol %0d: y[%0d] missing", lane, due, id, n));
+        iss_sym[s] = -1;
+        sym_state[id] = ST_ABANDONED;
+      end else if (tag != 2'(due) || start) begin
+        fail($sformatf("fi lane %0d: stream %0d y[%0d] due, seen stream %0d start %0d", lane, due, n, tag, start));
+        iss_sym[s] = -1;
+        sym_state[id] = ST_ABANDONED;
+      end else begin
+        if (exponent !== 4'd0) fail($sformatf("fi_exp lane %0d is %0h", lane, exponent));
+        void'(fi_value_check(id, n, data));
+        if (n == FFT_SIZE - 1) begin
+          iss_sym[s] = -1;
+          sym_state[id] = ST_ISSUED;
+          issued_count[lane]++;
+          if (!sym_bad[id]) samples_done[lane] += sym_samples[id];
+        end
+      end
+    end else if (valid) begin
+      if (!start || tag == 3) begin
+        if (!lax) fail($sformatf("fi lane %0d: unexpected sample of stream %0d (start %0d)", lane, tag, start));
+      end else begin
+        if (exponent !== 4'd0) fail($sformatf("fi_exp lane %0d is %0h", lane, exponent));
+        started = int'(tag);
+        fi_start_check(lane, tag, data, lax);
+      end
+    end
+
+    // start deadlines
+    for (int t = 0; t < 3; t++) begin
+      s = 3 * lane + t;
+      id = pend_sym[s];
+      if (id < 0) continue;
+      for (int r = 0; r < 5; r++)
+        if (sym_mask[id][r] && sym_e[id][r] >= 0 && cycle - sym_e[id][r] >= 12) sym_mask[id][r] = 0;
+      if (sym_mask[id] == 0) begin
+        if (!sym_optional[id] && !lax)
+          fail($sformatf("fi lane %0d stream %0d symbol %0d: no fi_start within 12 cycles of its window end", lane, t, id));
+        pend_sym[s] = -1;
+        sym_state[id] = ST_ABANDONED;
+      end
+    end
+
+    busy_hist[lane] = {busy_hist[lane][14:0], valid};
+    for (int i = 15; i > 0; i--) start_hist[lane][i] = start_hist[lane][i - 1];
+    start_hist[lane][0] = started;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // FFT model
+  // ------------------------------------------------------------------
+
+  int     fa_sym   [6];
+  int     fa_k     [6];
+  int     fa_K     [6];
+  int     fr_last  [2];
+  int     return_idle_pct [2];
+  int     return_tag3_pct [2];
+  int     return_junk [2];
+  bit     return_hold;
+  longint fr_cycles [2];
+
+  function automatic bit fft_can_start(input int s, input longint next);
+    if (q_size(Q_FFT + s) == 0 || return_hold || starts_held()) return 0;
+    return sym_ready[q_front(Q_FFT + s)] <= next;
+  endfunction
+
+  function automatic void fr_drive(input int lane, output bit valid, output logic [1:0] tag, output bit start,
+                                   output logic [31:0] data, output int src, output int k);
+    longint next;
+    int     pick, s, id;
+    bit     active [3];
+    bit     any;
+    next = cycle + 1;
+    valid = 0;
+    tag = 2'($urandom_range(0, 3));
+    start = $urandom_range(0, 1);
+    data = $urandom;
+    src = -1;
+    k = -1;
+
+    any = 0;
+    for (int t = 0; t < 3; t++) begin
+      s = 3 * lane + t;
+      active[t] = fa_sym[s] >= 0 || fft_can_start(s, next);
+      any |= active[t];
+    end
+    if (!any && return_junk[lane] > 0) begin
+      return_junk[lane]--;
+      valid = 1;
+      tag = 2'($urandom_range(0, 2));
+      start = 0;
+      return;
+    end
+    if (!any || $urandom_range(0, 99) < return_idle_pct[lane]) begin
+      if (return_tag3_pct[lane] > 0 && $urandom_range(0, 99) < return_tag3_pct[lane]) begin
+        valid = 1;
+        tag = 3;
+      end
+      return;
+    end
+
+    // round robin over the streams with work
+    pick = -1;
+    for (int i = 1; i <= 3; i++) begin
+      if (active[(fr_last[lane] + i) % 3]) begin
+        pick = (fr_last[lane] + i) % 3;
+        break;
+      end
+    end
+    fr_last[lane] = pick;
+    s = 3 * lane + pick;
+    valid = 1;
+    tag = 2'(pick);
+    start = 0;
+    if (fa_sym[s] < 0) begin
+      fa_sym[s] = q_pop(Q_FFT + s);
+      fa_k[s] = 0;
+      fa_K[s] = 12 * nprb_value();
+      start = 1;
+    end
+    id = fa_sym[s];
+    k = fa_k[s];
+    src = id;
+    if (k < fa_K[s]) data = fr_sample(sym_fr_mode[id], sym_fr_key[id], k);
+    fa_k[s]++;
+    if (fa_k[s] >= fa_K[s] + sym_ret_extra[id]) fa_sym[s] = -1;
+    if (measuring) fr_cycles[lane]++;
+  endfunction
+
+  // a return of a symbol that was never issued
+  function automatic int inject_return(input int lane, input int tag, input int delay, input int fr_mode = FR_RANDOM);
+    int id;
+    id = sym_alloc(lane, tag);
+    sym_state[id] = ST_INJECTED;
+    sym_fr_mode[id] = fr_mode;
+    sym_ready[id] = cycle + delay;
+    q_push(Q_FFT + 3 * lane + tag, id);
+    return id;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Return model
+  // ------------------------------------------------------------------
+
+  int          ctx_next;
+  int          ctx_src    [NCTX];
+  int          ctx_entry  [NCTX];
+  int          ctx_lane   [NCTX];
+  int          ctx_tag    [NCTX];
+  int          ctx_K      [NCTX];
+  int          ctx_mask   [NCTX];
+  bit          ctx_long   [NCTX];
+  bit          ctx_dropped[NCTX];
+  bit          ctx_bad    [NCTX];
+  bit          ctx_wide   [NCTX];
+  logic [15:0] ctx_coef   [NCTX][25];
+  longint      ctx_first  [NCTX];
+  longint      ctx_x2     [NCTX];
+  longint      ctx_xlast  [NCTX];
+  longint      ctx_sum    [NCTX][MAX_NPRB];
+  int          ctx_tail   [NCTX];
+
+  int          rt_ctx [6];
+  int          rt_k   [6];
+  int          desc_ctx [2][NDESC];
+  int          desc_k   [2][NDESC];
+  int          desc_own [2][NDESC];
+  int          ce_delay [2];
+  longint      ce_done [2];
+  int          returned_count [2];
+  int          tails_own;
+  int          tails_other;
+  int          tails_free;
+  longint      last_ce  [6];
+  longint      last_ret [6];
+
+  function automatic void fr_accept(input int lane, input bit valid, input logic [1:0] tag, input bit start,
+                                    input int src, input int k);
+    int s, c, entry, index;
+    index = int'(cycle % NDESC);
+    desc_ctx[lane][index] = -1;
+    desc_own[lane][index] = -1;
+    if (!valid || tag == 3 || !core_accepting()) return;
+    s = 3 * lane + tag;
+
+    if (start) begin
+      if (rt_ctx[s] >= 0 && rt_k[s] < ctx_K[rt_ctx[s]]) fail($sformatf("bench: return of stream %0d cut short", s));
+      c = ctx_next;
+      ctx_next = (ctx_next + 1) % NCTX;
+      ctx_src[c] = src;
+      ctx_lane[c] = lane;
+      ctx_tag[c] = tag;
+      ctx_K[c] = 12 * nprb_value();
+      ctx_first[c] = cycle;
+      ctx_x2[c] = -1;
+      ctx_xlast[c] = -1;
+      ctx_bad[c] = 0;
+      ctx_wide[c] = 0;
+      ctx_tail[c] = 0;
+      entry = q_size(Q_REC + s) > 0 ? q_pop(Q_REC + s) : -1;
+      ctx_entry[c] = entry;
+      ctx_dropped[c] = entry < 0;
+      if (entry < 0) begin
+        if (drops[lane] < 65535) drops[lane]++;
+        drops_changed(lane);
+      end else begin
+        ctx_mask[c] = sym_mask[entry];
+        ctx_long[c] = sym_long[entry];
+        for (int i = 0; i < 25; i++) ctx_coef[c][i] = regs[int'(ADDR_COEF) + i][15:0];
+        for (int p = 0; p < MAX_NPRB; p++) ctx_sum[c][p] = 0;
+        returned_count[lane]++;
+      end
+      rt_ctx[s] = c;
+      rt_k[s] = 0;
+    end
+
+    if (rt_ctx[s] < 0) return;
+    c = rt_ctx[s];
+    if (rt_k[s] >= ctx_K[c]) return;
+    if (src != ctx_src[c] || k != rt_k[s]) begin
+      fail($sformatf("bench: FFT model and return model out of step on stream %0d", s));
+      rt_ctx[s] = -1;
+      return;
+    end
+    if (!ctx_dropped[c]) begin
+      last_ret[s] = cycle;
+      if (k < 2) begin
+        desc_own[lane][index] = tag;
+      end else begin
+        desc_ctx[lane][index] = c;
+        desc_k[lane][index] = k - 2;
+      end
+      if (k == 2) begin
+        ctx_x2[c] = cycle;
+        q_push(Q_FIRST + s, c);
+      end
+      if (k == ctx_K[c] - 1) begin
+        ctx_xlast[c] = cycle;
+        q_push(Q_TAIL + s, c);
+      end
+    end
+    rt_k[s]++;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Compensator expectations
+  // ------------------------------------------------------------------
+
+  function automatic logic [31:0] ce_expected(input int c, input int ramp, input int k);
+    logic [79:0] taps, values_i, values_q;
+    logic [31:0] x;
+    int          index;
+    for (int t = 0; t < 5; t++) begin
+      taps[16 * t +: 16] = ctx_coef[c][5 * ramp + t];
+      index = k + t - 2;
+      x = (index >= 0 && index < ctx_K[c]) ? fr_sample(sym_fr_mode[ctx_src[c]], sym_fr_key[ctx_src[c]], index) : 32'd0;
+      values_i[16 * t +: 16] = x[15:0];
+      values_q[16 * t +: 16] = x[31:16];
+    end
+    return {comp_part(taps, values_q), comp_part(taps, values_i)};
+  endfunction
+
+  function automatic bit ce_value_check(input int c, input int k, input logic [31:0] data);
+    int keep, first;
+    logic [31:0] want;
+    if (ctx_bad[c]) return 0;
+    keep = 0;
+    first = -1;
+    for (int r = 0; r < 5; r++) begin
+      if (!ctx_mask[c][r]) continue;
+      if (first < 0) begin
+        first = r;
+        want = ce_expected(c, r, k);
+        if (want === data) keep |= 1 << r;
+      end else if (ce_expected(c, r, k) === data) begin
+        keep |= 1 << r;
+      end
+    end
+    if (keep == 0) begin
+      fail($sformatf("ce lane %0d stream %0d symbol %0d y[%0d] of %0d: expected %08x (ramp %0d of {%s}), seen %08x",
+                     ctx_lane[c], ctx_tag[c], ctx_src[c], k, ctx_K[c], want, first, mask_text(ctx_mask[c]), data));
+      ctx_bad[c] = 1;
+      return 0;
+    end
+    ctx_mask[c] = keep;
+    return 1;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Detector model
+  // ------------------------------------------------------------------
+
+  bit          det_aligned [6];
+  int          det_count   [6];
+  longint      det_acc     [6][MAX_NPRB];
+  longint      det_total   [6];
+  int          det_decisions [6];
+  bit          det_unsure  [6];
+  bit          det_known   [6][MAX_NPRB];
+  logic [31:0] snap_val    [6][NSNAP][MAX_NPRB];
+  longint      snap_lo     [6][NSNAP];
+  longint      snap_hi     [6][NSNAP];
+  int          snap_n      [6];
+  int          slot_decisions;
+  longint      scratch_acc [MAX_NPRB];
+
+  function automatic void decide(input longint total, input int nprb, input int margin, input int th1, input int th2,
+                                 input int th3, input int th4, output int code, output int over);
+    over = 0;
+    for (int p = 0; p < nprb; p++)
+      if (16 * longint'(nprb) * scratch_acc[p] > longint'(margin) * total) over++;
+    code = int'(over >= th1) + int'(over >= th2) + int'(over >= th3) + int'(over >= th4);
+  endfunction
+
+  function automatic void snap_push(input int s, input longint lo, input longint hi);
+    if (snap_n[s] == NSNAP) begin
+      for (int i = 0; i + 1 < NSNAP; i++) begin
+        snap_lo[s][i] = snap_lo[s][i + 1];
+        snap_hi[s][i] = snap_hi[s][i + 1];
+        for (int p = 0; p < MAX_NPRB; p++) snap_val[s][i][p] = snap_val[s][i + 1][p];
+      end
+      snap_n[s]--;
+      snap_lo[s][0] = LONG_AGO;
+    end
+    snap_lo[s][snap_n[s]] = snap_n[s] == 0 ? LONG_AGO : lo;
+    snap_hi[s][snap_n[s]] = hi;
+    for (int p = 0; p < MAX_NPRB; p++) snap_val[s][snap_n[s]][p] = 32'(det_acc[s][p]);
+    snap_n[s]++;
+  endfunction
+
+  function automatic void detector_update(input int c);
+    int     s, nprb, code, over;
+    longint q, sum;
+    s = 3 * ctx_lane[c] + ctx_tag[c];
+    nprb = ctx_K[c] / 12;
+    last_ce[s] = cycle;
+    if (ctx_long[c]) begin
+      det_aligned[s] = 1;
+      det_count[s] = 0;
+    end
+    if (!det_aligned[s]) return;
+    if (ctx_bad[c]) note($sformatf("stream %0d: detector model follows a symbol that failed its checks", s));
+
+    // a power of 2^31 is left open, so the slot becomes unknown
+    if (det_count[s] == 0) det_unsure[s] = 0;
+    if (ctx_wide[c]) begin
+      if (!det_unsure[s]) note($sformatf("stream %0d: y_i = y_q = -32768 leaves this slot unchecked", s));
+      det_unsure[s] = 1;
+    end
+
+    sum = 0;
+    for (int p = 0; p < nprb; p++) begin
+      q = ctx_sum[c][p] >>> 8;
+      sum += q;
+      if (det_count[s] == 0) det_acc[s][p] = q;
+      else det_acc[s][p] = det_acc[s][p] + q > 64'hFFFF_FFFF ? 64'hFFFF_FFFF : det_acc[s][p] + q;
+      det_known[s][p] = !det_unsure[s];
+    end
+    det_total[s] = det_count[s] == 0 ? sum : det_total[s] + sum;
+    det_count[s]++;
+    snap_push(s, ctx_first[c], cycle + DECISION_BOUND);
+
+    if (det_count[s] < slot_len_value()) return;
+    for (int p = 0; p < nprb; p++) scratch_acc[p] = det_acc[s][p];
+    decide(det_total[s], nprb, int'(regs[ADDR_MARGIN]), int'(regs[8]), int'(regs[9]), int'(regs[10]), int'(regs[11]),
+           code, over);
+    det_decisions[s] = (det_decisions[s] + 1) % 256;
+    det_count[s] = 0;
+    slot_decisions++;
+    if (det_unsure[s]) begin
+      h_push(ITEM_DEC + s, UNKNOWN, ctx_xlast[c], cycle + DECISION_BOUND);
+      h_push(ITEM_STAT + s, UNKNOWN, ctx_xlast[c], cycle + DECISION_BOUND);
+    end else begin
+      h_push(ITEM_DEC + s, code, ctx_xlast[c], cycle + DECISION_BOUND);
+      h_push(ITEM_STAT + s, {8'd0, 8'(det_decisions[s]), 3'd0, 9'(over), 1'b0, 3'(code)}, ctx_xlast[c],
+             cycle + DECISION_BOUND);
+    end
+  endfunction
+
+  function automatic bit detect_possible(input int s, input int p, input logic [31:0] value, input longint a, input longint b);
+    longint upto;
+    for (int i = 0; i < snap_n[s]; i++) begin
+      upto = (i + 1 < snap_n[s]) ? snap_hi[s][i + 1] : NEVER;
+      if (snap_val[s][i][p] == value && snap_lo[s][i] <= b && upto >= a) return 1;
+    end
+    return 0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // ce checker
+  // ------------------------------------------------------------------
+
+  function automatic bit tail_waiting(input int s);
+    if (q_size(Q_TAIL + s) == 0) return 0;
+    return ctx_xlast[q_front(Q_TAIL + s)] + ce_delay[s / 3] + 1 <= cycle;
+  endfunction
+
+  function automatic void ce_account(input int c, input int k, input logic [31:0] data, input bit checked);
+    int s;
+    longint e;
+    s = 3 * ctx_lane[c] + ctx_tag[c];
+    if (k == 0 && q_size(Q_FIRST + s) > 0 && q_front(Q_FIRST + s) == c) void'(q_pop(Q_FIRST + s));
+    if (k >= ctx_K[c] - 2) begin
+      ctx_tail[c]++;
+      if (ctx_tail[c] == 2 && q_size(Q_TAIL + s) > 0 && q_front(Q_TAIL + s) == c) void'(q_pop(Q_TAIL + s));
+    end
+    if (!checked) ctx_bad[c] = 1;
+    e = power(data);
+    if ($signed(data[15:0]) == -32768 && $signed(data[31:16]) == -32768) ctx_wide[c] = 1;
+    ctx_sum[c][k / 12] += e;
+    if (measuring && checked && !ctx_bad[c]) ce_done[ctx_lane[c]]++;
+    if (k == ctx_K[c] - 1) detector_update(c);
+  endfunction
+
+  function automatic void ce_check(input int lane, input bit valid, input logic [1:0] tag, input bit start,
+                                   input logic [31:0] data);
+    int  index, c, k, s, own;
+    bit  lax, ok;
+    lax = loose();
+    if (ce_delay[lane] < 0) begin
+      if (!valid) return;
+      s = 3 * lane + tag;
+      if (!start || tag == 3 || q_size(Q_FIRST + s) == 0) begin
+        if (!lax) fail($sformatf("ce lane %0d: output of stream %0d before any symbol could leave", lane, tag));
+        return;
+      end
+      ce_delay[lane] = int'(cycle - ctx_x2[q_front(Q_FIRST + s)]);
+      note($sformatf("lane %0d: ce slot delay %0d cycles", lane, ce_delay[lane]));
+      if (ce_delay[lane] >= NDESC - 8) begin
+        fail("ce slot delay out of range");
+        ce_delay[lane] = -1;
+        return;
+      end
+    end
+
+    // expected content of this slot
+    index = int'((cycle - ce_delay[lane]) % NDESC);
+    c = desc_ctx[lane][index];
+    k = desc_k[lane][index];
+    if (c < 0) begin
+      own = desc_own[lane][index];
+      s = -1;
+      if (own >= 0 && tail_waiting(3 * lane + own)) s = 3 * lane + own;
+      for (int t = 0; t < 3 && s < 0; t++) if (tail_waiting(3 * lane + t)) s = 3 * lane + t;
+      if (s >= 0) begin
+        c = q_front(Q_TAIL + s);
+        k = ctx_K[c] - 2 + ctx_tail[c];
+        if (own < 0) tails_free++;
+        else if (s == 3 * lane + own) tails_own++;
+        else tails_other++;
+      end
+    end
+    if (c < 0) begin
+      if (valid && !lax) fail($sformatf("ce lane %0d: output of stream %0d in a free slot with no tail waiting", lane, tag));
+      return;
+    end
+
+    if (!valid) begin
+      if (!lax) fail($sformatf("ce lane %0d stream %0d symbol %0d: y[%0d] missing", lane, ctx_tag[c], ctx_src[c], k));
+      ce_account(c, k, 32'd0, 0);
+      return;
+    end
+    ok = 1;
+    if (tag != 2'(ctx_tag[c]) || start != (k == 0)) begin
+      fail($sformatf("ce lane %0d: y[%0d] of stream %0d due, seen stream %0d start %0d", lane, k, ctx_tag[c], tag, start));
+      ok = 0;
+    end
+    if (ok) ok = ce_value_check(c, k, data);
+    ce_account(c, k, data, ok);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Register port checks
+  // ------------------------------------------------------------------
+
+  function automatic void csr_written(input logic [11:0] addr, input logic [31:0] wdata, input longint a, input longint b);
+    int kind;
+    kind = register_kind(addr);
+    case (kind)
+      KIND_PLAIN, KIND_NPRB, KIND_SLOT_LEN: regs[addr] = stored_value(addr, wdata);
+      KIND_RAMP_CFG: begin
+        regs[addr] = stored_value(addr, wdata);
+        h_push(ITEM_CFG + int'(addr - ADDR_RAMP_CFG), regs[addr], a, b);
+      end
+      KIND_WEIGHT: begin
+        wmem[addr[8]][addr[7:0]] = wdata;
+        wknown[addr[8]][addr[7:0]] = 1;
+      end
+      KIND_WRITE_ONLY: begin
+        for (int l = 0; l < 2; l++) begin
+          wmem[l][addr[7:0]] = wdata;
+          wknown[l][addr[7:0]] = 1;
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  localparam int NDEFER = 512;
+
+  logic [11:0] dr_addr [NDEFER];
+  logic [31:0] dr_data [NDEFER];
+  longint      dr_a    [NDEFER];
+  longint      dr_b    [NDEFER];
+  int          dr_n;
+  int          dr_checked;
+  int          reads_checked;
+  int          reads_open;
+
+  function automatic bit stream_returning(input int s);
+    if (q_size(Q_TAIL + s) > 0 || q_size(Q_FIRST + s) > 0) return 1;
+    if (rt_ctx[s] >= 0 && rt_k[s] < ctx_K[rt_ctx[s]]) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit csr_read_check(input logic [11:0] addr, input logic [31:0] data, input longint a, input longint b,
+                                        input bit later = 0);
+    int kind, lane, word, tag, p, s;
+    logic [31:0] want;
+    kind = register_kind(addr);
+
+    // status and accumulators of a stream in mid-return are judged once it is done
+    s = -1;
+    if (kind == KIND_STATUS && addr < ADDR_DROPS) s = int'(addr - ADDR_RAMP_STAT);
+    if (kind == KIND_DETECT && addr[9:2] < 3 * DETECT_WORDS) s = 3 * int'(addr[10]) + int'(addr[9:2]) / DETECT_WORDS;
+    if (!later && s >= 0 && stream_returning(s)) begin
+      if (dr_n < NDEFER) begin
+        dr_addr[dr_n] = addr;
+        dr_data[dr_n] = data;
+        dr_a[dr_n] = a;
+        dr_b[dr_n] = b;
+        dr_n++;
+      end
+      return 1;
+    end
+
+    case (kind)
+      KIND_CONST: want = BLOCK_ID;
+      KIND_PLAIN, KIND_NPRB, KIND_SLOT_LEN, KIND_RAMP_CFG: want = regs[addr];
+      KIND_STATUS: begin
+        reads_checked++;
+        if (addr < ADDR_DROPS) begin
+          s = int'(addr - ADDR_RAMP_STAT);
+          if (!h_possible(ITEM_STAT + s, data, a, b))
+            fail($sformatf("RAMP_STAT_%0d reads %08x, expected one of%s", s, data, h_list(ITEM_STAT + s, a, b)));
+        end else begin
+          lane = int'(addr - ADDR_DROPS);
+          if (!h_possible(ITEM_DROP + lane, data, a, b))
+            fail($sformatf("DROPS_%0d reads %08x, expected one of%s", lane, data, h_list(ITEM_DROP + lane, a, b)));
+        end
+        return 1;
+      end
+      KIND_WEIGHT: begin
+        if (!wknown[addr[8]][addr[7:0]]) begin
+          reads_open++;
+          return 0;
+        end
+        want = wmem[addr[8]][addr[7:0]];
+      end
+      KIND_DETECT: begin
+        lane = addr[10];
+        word = addr[9:2];
+        if (word >= 3 * DETECT_WORDS) begin
+          reads_open++;
+          return 0;
+        end
+        tag = word / DETECT_WORDS;
+        p = 4 * (word % DETECT_WORDS) + addr[1:0];
+        s = 3 * lane + tag;
+        if (!det_known[s][p]) begin
+          reads_open++;
+          return 0;
+        end
+        reads_checked++;
+        if (!detect_possible(s, p, data, a, b))
+          fail($sformatf("DETECT lane %0d stream %0d PRB %0d reads %08x, expected %08x", lane, tag, p, data,
+                         snap_val[s][snap_n[s] - 1][p]));
+        return 1;
+      end
+      default: want = 0;
+    endcase
+    if (data !== want) fail($sformatf("register %03x reads %08x, expected %08x", addr, data, want));
+    reads_checked++;
+    return 1;
+  endfunction
+
+  function automatic void check_deferred();
+    for (int i = 0; i < dr_n; i++) void'(csr_read_check(dr_addr[i], dr_data[i], dr_a[i], dr_b[i], 1));
+    dr_checked += dr_n;
+    dr_n = 0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Reset and state
+  // ------------------------------------------------------------------
+
+  function automatic void datapath_flush();
+    for (int s = 0; s < 6; s++) begin
+      if (in_sym[s] >= 0) sym_state[in_sym[s]] = ST_ABANDONED;
+      if (pend_sym[s] >= 0) sym_state[pend_sym[s]] = ST_ABANDONED;
+      if (iss_sym[s] >= 0) sym_state[iss_sym[s]] = ST_ABANDONED;
+      in_sym[s] = -1;
+      pend_sym[s] = -1;
+      iss_sym[s] = -1;
+      q_clear(Q_REC + s);
+      rt_ctx[s] = -1;
+      q_clear(Q_TAIL + s);
+      q_clear(Q_FIRST + s);
+      if (last_ce[s] > cycle - 2 * DECISION_BOUND || last_ret[s] > cycle - 2 * DECISION_BOUND)
+        for (int p = 0; p < MAX_NPRB; p++) det_known[s][p] = 0;
+      det_aligned[s] = 0;
+      det_count[s] = 0;
+      det_decisions[s] = 0;
+      det_unsure[s] = 0;
+      h_reset(ITEM_CFG + s, 0);
+      h_reset(ITEM_DEC + s, 0);
+      h_reset(ITEM_STAT + s, 0);
+    end
+    for (int l = 0; l < 2; l++) begin
+      for (int i = 0; i < NDESC; i++) begin
+        desc_ctx[l][i] = -1;
+        desc_own[l][i] = -1;
+      end
+      drops[l] = 0;
+      overflows[l] = 0;
+      h_reset(ITEM_DROP + l, 0);
+    end
+  endfunction
+
+  function automatic void sb_init();
+    cycle = 0;
+    regs_reset();
+    for (int s = 0; s < 6; s++) begin
+      fd_sym[s] = -1;
+      fd_last[s] = -10;
+      fa_sym[s] = -1;
+      last_ce[s] = LONG_AGO;
+      last_ret[s] = LONG_AGO;
+      snap_n[s] = 0;
+      for (int p = 0; p < MAX_NPRB; p++) det_acc[s][p] = 0;
+      snap_push(s, LONG_AGO, LONG_AGO);
+    end
+    for (int l = 0; l < 2; l++) begin
+      ready_latency[l] = -1;
+      ce_delay[l] = -1;
+      fe_first[l] = -1;
+      fr_last[l] = 2;
+      fft_latency[l] = 20;
+      for (int i = 0; i < 16; i++) start_hist[l][i] = -1;
+    end
+    datapath_flush();
+  endfunction
+
+  // called first at every core_clk edge with the sampled reset pin
+  function automatic void sb_edge(input bit rst_pin);
+    cycle++;
+    if (!rst_pin && !core_low) begin
+      core_low = 1;
+      core_fall = cycle;
+      core_resets++;
+      regs_reset();
+    end else if (rst_pin && core_low) begin
+      core_low = 0;
+      core_rise = cycle;
+      core_seen_reset = 1;
+    end
+    if (core_low && cycle == core_fall + 5) datapath_flush();
+  endfunction
+
+  function automatic bit return_busy();
+    for (int s = 0; s < 6; s++) begin
+      if (fa_sym[s] >= 0 || q_size(Q_FFT + s) > 0) return 1;
+      if (q_size(Q_TAIL + s) > 0 || q_size(Q_FIRST + s) > 0) return 1;
+      if (rt_ctx[s] >= 0 && rt_k[s] < ctx_K[rt_ctx[s]]) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit sb_idle();
+    if (fe_busy() || return_busy()) return 0;
+    for (int s = 0; s < 6; s++) if (pend_sym[s] >= 0 || iss_sym[s] >= 0) return 0;
+    return 1;
+  endfunction
+
+  function automatic void sb_final();
+    check_deferred();
+    for (int s = 0; s < 6; s++) begin
+      if (q_size(Q_FE + s) > 0 || fd_sym[s] >= 0) fail($sformatf("stream %0d: front end not finished", s));
+      if (pend_sym[s] >= 0 || iss_sym[s] >= 0) fail($sformatf("stream %0d: symbol %0d not issued", s, pend_sym[s] >= 0 ? pend_sym[s] : iss_sym[s]));
+      if (q_size(Q_FFT + s) > 0 || fa_sym[s] >= 0) fail($sformatf("stream %0d: FFT model still holds symbols", s));
+      if (q_size(Q_FIRST + s) > 0 || q_size(Q_TAIL + s) > 0) fail($sformatf("stream %0d: ce outputs still due", s));
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Shared setup
+  // ------------------------------------------------------------------
+
+  logic [31:0] weight_tables [3 * 256];
+  logic [31:0] coef_sets [4 * 25];
+
+  function automatic void feed_setup(input int mode, input int idle_pct, input int tag3_pct);
+    for (int l = 0; l < 2; l++) begin
+      feed_mode[l] = mode;
+      feed_idle_pct[l] = idle_pct;
+      feed_tag3_pct[l] = tag3_pct;
+    end
+  endfunction
+
+  function automatic void return_setup(input int latency, input int idle_pct, input int tag3_pct);
+    for (int l = 0; l < 2; l++) begin
+      fft_latency[l] = latency;
+      return_idle_pct[l] = idle_pct;
+      return_tag3_pct[l] = tag3_pct;
+    end
+  endfunction
+
+  // one symbol of a stream, ramp as the bench expects it latched
+  function automatic int symbol(input int lane, input int tag, input bit long_flag, input int want = -1,
+                                input int fe_mode = FE_RANDOM, input int fr_mode = FR_RANDOM);
+    int id;
+    id = sym_alloc(lane, tag);
+    sym_long[id] = long_flag;
+    sym_fe_mode[id] = fe_mode;
+    sym_fr_mode[id] = fr_mode;
+    sym_length[id] = full_length(long_flag);
+    sym_want[id] = want;
+    fe_push(id);
+    return id;
+  endfunction
+
+endpackage
