@@ -12,7 +12,7 @@ RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 SDC     := $(wildcard constraints/*.sdc)
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-.PHONY: all synth floorplan place groute cts route finish views picture early \
+.PHONY: all synth floorplan place groute cts route eco finish views picture early \
         check-floorplan equivalence tools-present ci signoff test clean FORCE
 .DELETE_ON_ERROR:
 
@@ -34,8 +34,9 @@ endef
 FLOORPLAN_SETTINGS := UTILIZATION_READING UTILIZATION ASPECT CORE_MARGIN CORE_SIZE ARRANGEMENT \
                       EAST_COLUMN_WIDTH PIN_KEEPOUT CHIP_GRID_PITCH RING_PATH DETECTOR_PATH WEIGHT_PATH
 PLACE_SETTINGS     := PLACE_DENSITY SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-CTS_SETTINGS       := CTS_MAX_SKEW HOLD_MARGIN
-ROUTE_SETTINGS     := MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN
+CTS_SETTINGS       := CTS_MAX_SKEW CTS_ARGS SCAN_CHAINS
+ROUTE_SETTINGS     := MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+ECO_SETTINGS       := MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN
 
 $(BUILD)/stamps/synth: $(RTL) $(SDC) tools/synth.tcl FORCE
 	$(call stamp,)
@@ -50,13 +51,16 @@ $(BUILD)/stamps/place: $(BUILD)/floorplan/rxw.odb flow/libraries.tcl flow/place.
 $(BUILD)/stamps/groute: $(BUILD)/place/rxw.odb flow/libraries.tcl flow/global_route.tcl $(SDC) FORCE
 	$(call stamp,$(ROUTE_SETTINGS))
 
-$(BUILD)/stamps/cts: $(BUILD)/place/rxw.odb flow/libraries.tcl flow/cts.tcl $(SDC) FORCE
+$(BUILD)/stamps/cts: $(BUILD)/place/rxw.odb flow/libraries.tcl flow/cts.tcl flow/scan_order.tcl $(SDC) FORCE
 	$(call stamp,$(CTS_SETTINGS))
 
-$(BUILD)/stamps/route: $(BUILD)/cts/rxw.odb flow/libraries.tcl flow/route.tcl $(SDC) FORCE
+$(BUILD)/stamps/route: $(BUILD)/cts/rxw.odb flow/libraries.tcl flow/route.tcl flow/fill.tcl $(SDC) FORCE
 	$(call stamp,$(ROUTE_SETTINGS))
 
-$(BUILD)/stamps/finish: $(BUILD)/route/rxw.odb flow/libraries.tcl flow/finish.tcl flow/merge_gds.py $(SDC) FORCE
+$(BUILD)/stamps/eco: $(BUILD)/route/rxw.odb flow/libraries.tcl flow/eco.tcl flow/fill.tcl $(SDC) FORCE
+	$(call stamp,$(ECO_SETTINGS))
+
+$(BUILD)/stamps/finish: $(BUILD)/eco/rxw.odb flow/libraries.tcl flow/finish.tcl flow/merge_gds.py $(SDC) FORCE
 	$(call stamp,)
 
 FORCE:
@@ -107,10 +111,18 @@ $(BUILD)/route/rxw.odb: $(BUILD)/stamps/route
 	STAGE_IN=$(BUILD)/cts/rxw.odb STAGE_OUT=$(@D) $(LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1 \
 	    || { tail -20 $(@D)/route.log; exit 1; }
 
+# Repair on extracted wires of the routed design, rerouted in place
+eco: $(BUILD)/eco/rxw.odb
+$(BUILD)/eco/rxw.odb: $(BUILD)/stamps/eco
+	mkdir -p $(@D)
+	STAGE_IN=$(BUILD)/route/rxw.odb STAGE_OUT=$(@D) $(LAYOUT) flow/eco.tcl > $(@D)/eco.log 2>&1 \
+	    || { tail -20 $(@D)/eco.log; exit 1; }
+	cat $(@D)/summary.txt
+
 finish: $(BUILD)/finish/rxw.gds
 $(BUILD)/finish/rxw.gds: $(BUILD)/stamps/finish
 	mkdir -p $(@D)
-	STAGE_IN=$(BUILD)/route/rxw.odb STAGE_OUT=$(@D) $(LAYOUT) flow/finish.tcl > $(@D)/finish.log 2>&1 \
+	STAGE_IN=$(BUILD)/eco/rxw.odb STAGE_OUT=$(@D) $(LAYOUT) flow/finish.tcl > $(@D)/finish.log 2>&1 \
 	    || { tail -20 $(@D)/finish.log; exit 1; }
 	klayout -zz -rd def_file=$(@D)/rxw.def -rd gds_file=$@ -r flow/merge_gds.py > $(@D)/merge.log 2>&1 \
 	    || { tail -20 $(@D)/merge.log; exit 1; }
@@ -122,15 +134,16 @@ $(BUILD)/finish/rxw.gds: $(BUILD)/stamps/finish
 views: $(BUILD)/finish/rxw.gds
 	mkdir -p $(BUILD)/views
 	for corner in slow typical fast; do \
-	    STAGE_IN=$(BUILD)/route/rxw.odb STAGE_OUT=$(BUILD)/views VIEW_CORNER=$$corner \
+	    STAGE_IN=$(BUILD)/finish/rxw.odb STAGE_OUT=$(BUILD)/views VIEW_CORNER=$$corner \
 	        $(LAYOUT) flow/views.tcl > $(BUILD)/views/views_$$corner.log 2>&1 \
 	        || { tail -20 $(BUILD)/views/views_$$corner.log; exit 1; }; \
 	done
 	cp $(BUILD)/finish/rxw.gds $(BUILD)/floorplan/rxw_pin_order.txt $(BUILD)/views/
 
-picture: $(BUILD)/place/rxw.odb
-	PICTURE_DEF=$(BUILD)/place/rxw.def PICTURE_PNG=$(BUILD)/place/rxw.png $(PICTURE) flow/picture.tcl \
-	    > $(BUILD)/place/picture.log 2>&1
+# The routed layout, as committed in the documents
+picture: $(BUILD)/finish/rxw.gds
+	PICTURE_DEF=$(BUILD)/finish/rxw.def PICTURE_PNG=doc/rxw_layout.png $(PICTURE) flow/picture.tcl \
+	    > $(BUILD)/finish/picture.log 2>&1 || { tail -20 $(BUILD)/finish/picture.log; exit 1; }
 
 # --------------------------------------------------------------------
 # Checks
@@ -152,20 +165,21 @@ check-floorplan: $(BUILD)/place/rxw.odb
 	    || { tail -5 $(BUILD)/place/check_broken.log; echo "check-floorplan: the broken case failed for another reason"; exit 1; }
 	@echo "check-floorplan: the broken case failed as it must"
 
-equivalence: $(BUILD)/place/rxw.odb
-	$(MAKE) -f tools/equivalence.mk proof NETLIST_DB=$(BUILD)/place/rxw.odb RTL="$(RTL)"
+equivalence: $(BUILD)/finish/rxw.gds
+	$(MAKE) -f tools/equivalence.mk proof NETLIST_DB=$(BUILD)/finish/rxw.odb RTL="$(RTL)"
 
 ci:
 	bash .ci/run
 
 # The project's own checks run first; every one runs even after a miss,
-# and the sign-off command runs last whatever they gave.
+# and the sign-off command runs last whatever they gave. SIGNOFF_ARGS
+# passes options such as --record to it.
 OWN_CHECKS := check-floorplan scan-shift four-state vt-share clock-report
 
 signoff: $(BUILD)/finish/rxw.gds
 	status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "own check $$check failed"; status=1; }; done; \
-	signoff run signoff/rxw.toml || status=1; \
+	signoff run signoff/rxw.toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 test:
@@ -180,9 +194,9 @@ clean:
 
 
 CHECKS       ?= build/checks
-SCAN_NETLIST ?= $(BUILD)/place/rxw.v
-CHAIN_LIST   ?= $(BUILD)/place/scan_chains.txt
-CLOCK_DEF    ?= $(BUILD)/route/rxw.def
+SCAN_NETLIST ?= $(BUILD)/finish/rxw.v
+CHAIN_LIST   ?= $(BUILD)/cts/scan_chains.txt
+CLOCK_DEF    ?= $(BUILD)/finish/rxw.def
 CELL_MODELS  := $(CHECKS)/cells/asap7_cells.v
 MACRO_MODELS := models/fakeram_256x128.v models/fakeram7_256x32.v
 SCAN_FILES    = $(CELL_MODELS) $(MACRO_MODELS) $(1) scripts/scan_shift_tb.sv
@@ -196,7 +210,7 @@ $(CELL_MODELS): scripts/scan_cells.tcl
 
 # Each chain must pass on the netlist, and each fault of the case must
 # fail exactly its own chain.
-scan-shift: $(BUILD)/place/rxw.odb $(CELL_MODELS)
+scan-shift: $(BUILD)/finish/rxw.gds $(CELL_MODELS)
 	mkdir -p $(CHECKS)/scan/faults
 	python3 scripts/scan_chains.py --chains $(CHAIN_LIST) --count $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --out $(CHECKS)/scan/scan_chains.svh
 	$(call simulate_gates,scan_shift_tb,$(CHECKS)/scan,$(call SCAN_FILES,$(SCAN_NETLIST)),$(CHECKS)/scan/shift.log) \
@@ -236,8 +250,8 @@ four-state:
 	    || { tail -20 $(CHECKS)/four_state/case.log; echo "four-state: the case failed for another reason"; exit 1; }
 	@echo "four-state: the unforced clock gate failed as it must"
 
-vt-share: $(BUILD)/route/rxw.odb
-	python3 scripts/vt_share.py $(BUILD)/place/rxw.def $(BUILD)/route/rxw.def
+vt-share: $(BUILD)/finish/rxw.gds
+	python3 scripts/vt_share.py $(BUILD)/place/rxw.def $(BUILD)/finish/rxw.def
 	@echo "vt-share: tests/cases/vt_share_over.v must fail"
 	mkdir -p $(CHECKS)
 	if python3 scripts/vt_share.py tests/cases/vt_share_over.v > $(CHECKS)/vt_share_over.log; then \
@@ -248,7 +262,7 @@ vt-share: $(BUILD)/route/rxw.odb
 
 # Three corners and the late-register case run side by side, in about
 # three minutes and 10 GB.
-clock-report: $(BUILD)/route/rxw.odb
+clock-report: $(BUILD)/finish/rxw.gds
 	mkdir -p $(CHECKS)/clock/case
 	pids=""; \
 	for corner in slow typical fast; do \

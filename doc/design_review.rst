@@ -111,7 +111,8 @@ their ``+test`` argument.
      - high
      - The outline is frozen only once a draft of the final revision has been
        placed in it.
-     - not yet run
+     - open: no draft of the final revision exists yet, so the outline is
+       not frozen (listed in ``signoff/pending``)
    * - C4
      - The detector's slot count is never aligned to the real slot after a
        core reset.

@@ -11,4 +11,23 @@ foreach lef {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 0.4 $::env(PICTURE_PNG)
+# The supply grid, the fill and the signal wires cover the whole die,
+# so they leave this session's copy before the picture is drawn; the
+# cells, the macros and the clock wiring stay.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+    } elseif {[$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+foreach inst [$block getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+    }
+}
+
+save_image -resolution 0.5 $::env(PICTURE_PNG)

@@ -24,8 +24,27 @@ source flow/scan_stitch.tcl
 # Repair with placement wires
 # --------------------------------------------------------------------
 
-# Every switching port gets a buffer of its own, as sign-off asks.
+# Every switching port gets a buffer of its own, as sign-off asks, and
+# keeps it: later repairs would otherwise take out those that cost
+# setup and leave the port to drive logic directly. A port that already
+# met a lone buffer in the netlist keeps that one.
 buffer_ports
+set port_buffers {}
+set unbuffered   {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set cells [lmap iterm [$net getITerms] {$iterm getInst}]
+    if {[llength $cells] == 1 && [regexp {^BUF} [[[lindex $cells 0] getMaster] getName]]} {
+        lappend port_buffers [[lindex $cells 0] getName]
+    } else {
+        lappend unbuffered [$bterm getName]
+    }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "place: [llength $port_buffers] port buffers kept, ports without one: $unbuffered"
 
 estimate_parasitics -placement
 repair_design

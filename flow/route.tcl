@@ -10,6 +10,7 @@ file mkdir $out
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
 read_sdc constraints/rxw_func.sdc
+defer_port_and_macro_hold
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -19,10 +20,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 global_route -congestion_report_file $out/congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
+
 global_route -start_incremental
+repair_design
+repair_timing -setup
+detailed_placement
 global_route -end_incremental
 
 # --------------------------------------------------------------------
@@ -34,15 +36,7 @@ detailed_route \
     -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
     -output_drc           $out/drc.rpt
 
-# Each Vt needs fillers of its own implant.
-set fillers {}
-foreach vt {L SL} {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-        lappend fillers ${cell}_ASAP7_75t_$vt
-    }
-}
-filler_placement $fillers
-global_connect
+source flow/fill.tcl
 check_placement -verbose
 
 write_db  $out/rxw.odb

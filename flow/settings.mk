@@ -37,11 +37,18 @@ export PLACE_DENSITY       ?= 0.70
 export SCAN_CHAINS         ?= 16
 
 # --------------------------------------------------------------------
-# Clock tree and repair
+# Clock tree
 # --------------------------------------------------------------------
 
+# Port registers must sit within 30 ps of the mean arrival, so the tree
+# may not trade more skew than that for slack.
 export CTS_MAX_SKEW        ?= 30
-export HOLD_MARGIN         ?= 10
+
+# --------------------------------------------------------------------
+# Repair on extracted wires
+# --------------------------------------------------------------------
+
+export HOLD_MARGIN         ?= 8
 
 # --------------------------------------------------------------------
 # Routing

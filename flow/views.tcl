@@ -33,11 +33,14 @@ set ::clock_tree_built 1
 set ::rxw_timing_view  1
 read_sdc constraints/rxw_func.sdc
 
+# Extraction annotates nothing by itself, so the timing model is
+# written from the SPEF read back.
 source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/rxw_$corner.spef
+read_spef  $out/rxw_$corner.spef
 
 write_timing_model $out/rxw_$corner.lib
-write_spef         $out/rxw_$corner.spef
 if {$corner eq "slow"} {
     write_abstract_lef $out/rxw.lef
     write_verilog      $out/rxw.v

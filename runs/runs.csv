@@ -1,9 +1,15 @@
-run,netlist_cells,reading,arrangement,core_um,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,record
-floorplan_edge_rows,83854,cells,edge_rows,300.3x231.1,global route,-26.5,-162.2,-9.7,0,,60577,floorplan_trials.rst
-floorplan_centre_rows,83854,cells,centre_rows,300.3x231.1,global route,-398.8,-47399.5,-9.9,0,,60803,floorplan_trials.rst
-floorplan_east_column,83854,cells_and_macros,east_column,375.1x288.6,global route,-57.8,-4949.1,-13.9,0,,60883,floorplan_trials.rst
-placement_base,83892,cells,edge_rows,300.3x231.1,placement,28.2,0.0,-5.6,,,60489,placement_base.rst
-tree_base,83892,cells,edge_rows,300.3x231.1,clock tree,4.7,0.0,9.9,,,61359,placement_base.rst
-route_first,83892,cells,edge_rows,300.3x231.1,detailed route (sign-off timing),-0.6,-0.6,5.8,0,0,61425,route_first.rst
-route_buffered,83892,cells,edge_rows,300.3x231.1,detailed route (sign-off timing),5.1,0.0,4.9,0,0,61316,route_first.rst
-route_m2_rails,83892,cells,edge_rows,300.3x231.1,detailed route (sign-off timing),-5.2,-56.1,1.0,0,0,61475,route_first.rst
+run,netlist_cells,reading,arrangement,core_um,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,hold_buffers,row_use_pct,power_mw,ir_drop_pct,record
+floorplan_edge_rows,83854,cells,edge_rows,300.3x231.1,global route,-26.5,-162.2,-9.7,0,,60577,,,,,floorplan_trials.rst
+floorplan_centre_rows,83854,cells,centre_rows,300.3x231.1,global route,-398.8,-47399.5,-9.9,0,,60803,,,,,floorplan_trials.rst
+floorplan_east_column,83854,cells_and_macros,east_column,375.1x288.6,global route,-57.8,-4949.1,-13.9,0,,60883,,,,,floorplan_trials.rst
+placement_base,83892,cells,edge_rows,300.3x231.1,placement,28.2,0.0,-5.6,,,60489,,,,,placement_base.rst
+tree_base,83892,cells,edge_rows,300.3x231.1,clock tree,4.7,0.0,9.9,,,61359,,,,,placement_base.rst
+route_first,83892,cells,edge_rows,300.3x231.1,detailed route (sign-off timing),-0.6,-0.6,5.8,0,0,61425,8891,89.8,,,route_first.rst
+route_buffered,83892,cells,edge_rows,300.3x231.1,detailed route (sign-off timing),5.1,0.0,4.9,0,0,61316,9088,,,,route_first.rst
+route_m2_rails,83892,cells,edge_rows,300.3x231.1,detailed route (sign-off timing),-5.2,-56.1,1.0,0,0,61475,9278,89.5,,,route_first.rst
+route_hold_extracted,83892,cells,edge_rows,300.3x231.1,eco route (sign-off timing),28.5,0.0,-5.6,0,0,,2378,86.5,,,route_hold.rst
+route_hold_no_ndr,83892,cells,edge_rows,300.3x231.1,eco route (sign-off timing),21.0,0.0,-0.5,0,0,60950,2707,87.5,,,route_hold.rst
+route_hold_margin8,83892,cells,edge_rows,300.3x231.1,eco route (sign-off timing),15.8,0.0,2.3,0,0,60954,3458,87.5,,,route_hold.rst
+power_bumps,83892,cells,edge_rows,300.3x231.1,eco route (sign-off power and drop),,,,0,0,60954,3458,87.5,100.5,1.40,power_grid.rst
+tree_small_clusters,83892,cells,edge_rows,300.3x231.1,eco route (flow timing),17.6,0.0,8.1,0,0,,2900,,,,clock_slew.rst
+tree_long_wires,83892,cells,edge_rows,300.3x231.1,eco route (flow timing),-27.3,-51.2,7.8,0,0,,6250,,,,clock_slew.rst

@@ -8,8 +8,9 @@ set corner   [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "
 set tag      [dict get {slow SS typical TT fast FF} $corner]
 
 # Port registers must lie within 5% of the period or 30 ps of the
-# mean register arrival, whichever is larger. Clock-pin slew is held to
-# 60 ps at the typical corner.
+# mean register arrival, whichever is larger. Sign-off holds clock-pin
+# slew to 60 ps at the typical corner; the tree is built to meet it at
+# every corner, so every corner is held to it here.
 set port_groups   {fe_* fr_* fi_* ce_*}
 set spread_share  0.05
 set spread_floor  30.0
@@ -250,6 +251,7 @@ foreach clock $clocks {
 foreach kind {tree registers macros} {
     set slews($kind) {}
 }
+set slew_misses {}
 foreach pin [get_pins */*] {
     if {![sta::is_clock $pin]} {
         continue
@@ -275,12 +277,19 @@ foreach kind {tree registers macros} {
     }
     lassign [lindex $sorted 0] worst name
     puts [format "%-10s %6d %8.1f %6d  %s" $kind [llength $sorted] $worst $over $name]
+    if {$over > 0} {
+        lappend slew_misses [format "%d %s pins, worst %.1f ps at %s" $over $kind $worst $name]
+    }
 }
-puts [format "pins are counted over %.0f ps, the limit at the typical corner" $slew_limit]
+puts [format "pins are counted over %.0f ps" $slew_limit]
 puts ""
+foreach miss $slew_misses {
+    puts "FAIL  clock slew over [format %.0f $slew_limit] ps: $miss"
+    set failed 1
+}
 
 if {$failed} {
     puts "clock report: FAIL"
     exit 1
 }
-puts "clock report: port registers within their spread"
+puts "clock report: port registers within their spread, clock pins within their slew"

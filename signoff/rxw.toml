@@ -110,3 +110,89 @@ scheme = "other"
 from   = ["core_rst_n", "reg_rst_n"]
 modes  = ["shift"]
 reason = "test_mode takes the reset pins past the synchronizers while shifting"
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+# The chip feeds the block through bumps over its M9 straps: each rail
+# has one bump at every other strap, 43.2 um apart both ways, the two
+# rails staggered by half that. A bump pad of about 16 um covers its
+# strap over three points 6 um apart. Power and drop take the activity
+# of the bench's sustained workload.
+[power]
+workload = "test=workload"
+sources.VDD = [
+    ["M9",    6.28,  15.60], ["M9",    6.28,  21.60], ["M9",    6.28,  27.60],
+    ["M9",    6.28,  58.80], ["M9",    6.28,  64.80], ["M9",    6.28,  70.80],
+    ["M9",    6.28, 102.00], ["M9",    6.28, 108.00], ["M9",    6.28, 114.00],
+    ["M9",    6.28, 145.20], ["M9",    6.28, 151.20], ["M9",    6.28, 157.20],
+    ["M9",    6.28, 188.40], ["M9",    6.28, 194.40], ["M9",    6.28, 200.40],
+    ["M9",   49.48,  15.60], ["M9",   49.48,  21.60], ["M9",   49.48,  27.60],
+    ["M9",   49.48,  58.80], ["M9",   49.48,  64.80], ["M9",   49.48,  70.80],
+    ["M9",   49.48, 102.00], ["M9",   49.48, 108.00], ["M9",   49.48, 114.00],
+    ["M9",   49.48, 145.20], ["M9",   49.48, 151.20], ["M9",   49.48, 157.20],
+    ["M9",   49.48, 188.40], ["M9",   49.48, 194.40], ["M9",   49.48, 200.40],
+    ["M9",   92.68,  15.60], ["M9",   92.68,  21.60], ["M9",   92.68,  27.60],
+    ["M9",   92.68,  58.80], ["M9",   92.68,  64.80], ["M9",   92.68,  70.80],
+    ["M9",   92.68, 102.00], ["M9",   92.68, 108.00], ["M9",   92.68, 114.00],
+    ["M9",   92.68, 145.20], ["M9",   92.68, 151.20], ["M9",   92.68, 157.20],
+    ["M9",   92.68, 188.40], ["M9",   92.68, 194.40], ["M9",   92.68, 200.40],
+    ["M9",  135.88,  15.60], ["M9",  135.88,  21.60], ["M9",  135.88,  27.60],
+    ["M9",  135.88,  58.80], ["M9",  135.88,  64.80], ["M9",  135.88,  70.80],
+    ["M9",  135.88, 102.00], ["M9",  135.88, 108.00], ["M9",  135.88, 114.00],
+    ["M9",  135.88, 145.20], ["M9",  135.88, 151.20], ["M9",  135.88, 157.20],
+    ["M9",  135.88, 188.40], ["M9",  135.88, 194.40], ["M9",  135.88, 200.40],
+    ["M9",  179.08,  15.60], ["M9",  179.08,  21.60], ["M9",  179.08,  27.60],
+    ["M9",  179.08,  58.80], ["M9",  179.08,  64.80], ["M9",  179.08,  70.80],
+    ["M9",  179.08, 102.00], ["M9",  179.08, 108.00], ["M9",  179.08, 114.00],
+    ["M9",  179.08, 145.20], ["M9",  179.08, 151.20], ["M9",  179.08, 157.20],
+    ["M9",  179.08, 188.40], ["M9",  179.08, 194.40], ["M9",  179.08, 200.40],
+    ["M9",  222.28,  15.60], ["M9",  222.28,  21.60], ["M9",  222.28,  27.60],
+    ["M9",  222.28,  58.80], ["M9",  222.28,  64.80], ["M9",  222.28,  70.80],
+    ["M9",  222.28, 102.00], ["M9",  222.28, 108.00], ["M9",  222.28, 114.00],
+    ["M9",  222.28, 145.20], ["M9",  222.28, 151.20], ["M9",  222.28, 157.20],
+    ["M9",  222.28, 188.40], ["M9",  222.28, 194.40], ["M9",  222.28, 200.40],
+    ["M9",  265.48,  15.60], ["M9",  265.48,  21.60], ["M9",  265.48,  27.60],
+    ["M9",  265.48,  58.80], ["M9",  265.48,  64.80], ["M9",  265.48,  70.80],
+    ["M9",  265.48, 102.00], ["M9",  265.48, 108.00], ["M9",  265.48, 114.00],
+    ["M9",  265.48, 145.20], ["M9",  265.48, 151.20], ["M9",  265.48, 157.20],
+    ["M9",  265.48, 188.40], ["M9",  265.48, 194.40], ["M9",  265.48, 200.40],
+]
+sources.VSS = [
+    ["M9",   24.68,  37.20], ["M9",   24.68,  43.20], ["M9",   24.68,  49.20],
+    ["M9",   24.68,  80.40], ["M9",   24.68,  86.40], ["M9",   24.68,  92.40],
+    ["M9",   24.68, 123.60], ["M9",   24.68, 129.60], ["M9",   24.68, 135.60],
+    ["M9",   24.68, 166.80], ["M9",   24.68, 172.80], ["M9",   24.68, 178.80],
+    ["M9",   24.68, 210.00], ["M9",   24.68, 216.00], ["M9",   24.68, 222.00],
+    ["M9",   67.88,  37.20], ["M9",   67.88,  43.20], ["M9",   67.88,  49.20],
+    ["M9",   67.88,  80.40], ["M9",   67.88,  86.40], ["M9",   67.88,  92.40],
+    ["M9",   67.88, 123.60], ["M9",   67.88, 129.60], ["M9",   67.88, 135.60],
+    ["M9",   67.88, 166.80], ["M9",   67.88, 172.80], ["M9",   67.88, 178.80],
+    ["M9",   67.88, 210.00], ["M9",   67.88, 216.00], ["M9",   67.88, 222.00],
+    ["M9",  111.08,  37.20], ["M9",  111.08,  43.20], ["M9",  111.08,  49.20],
+    ["M9",  111.08,  80.40], ["M9",  111.08,  86.40], ["M9",  111.08,  92.40],
+    ["M9",  111.08, 123.60], ["M9",  111.08, 129.60], ["M9",  111.08, 135.60],
+    ["M9",  111.08, 166.80], ["M9",  111.08, 172.80], ["M9",  111.08, 178.80],
+    ["M9",  111.08, 210.00], ["M9",  111.08, 216.00], ["M9",  111.08, 222.00],
+    ["M9",  154.28,  37.20], ["M9",  154.28,  43.20], ["M9",  154.28,  49.20],
+    ["M9",  154.28,  80.40], ["M9",  154.28,  86.40], ["M9",  154.28,  92.40],
+    ["M9",  154.28, 123.60], ["M9",  154.28, 129.60], ["M9",  154.28, 135.60],
+    ["M9",  154.28, 166.80], ["M9",  154.28, 172.80], ["M9",  154.28, 178.80],
+    ["M9",  154.28, 210.00], ["M9",  154.28, 216.00], ["M9",  154.28, 222.00],
+    ["M9",  197.48,  37.20], ["M9",  197.48,  43.20], ["M9",  197.48,  49.20],
+    ["M9",  197.48,  80.40], ["M9",  197.48,  86.40], ["M9",  197.48,  92.40],
+    ["M9",  197.48, 123.60], ["M9",  197.48, 129.60], ["M9",  197.48, 135.60],
+    ["M9",  197.48, 166.80], ["M9",  197.48, 172.80], ["M9",  197.48, 178.80],
+    ["M9",  197.48, 210.00], ["M9",  197.48, 216.00], ["M9",  197.48, 222.00],
+    ["M9",  240.68,  37.20], ["M9",  240.68,  43.20], ["M9",  240.68,  49.20],
+    ["M9",  240.68,  80.40], ["M9",  240.68,  86.40], ["M9",  240.68,  92.40],
+    ["M9",  240.68, 123.60], ["M9",  240.68, 129.60], ["M9",  240.68, 135.60],
+    ["M9",  240.68, 166.80], ["M9",  240.68, 172.80], ["M9",  240.68, 178.80],
+    ["M9",  240.68, 210.00], ["M9",  240.68, 216.00], ["M9",  240.68, 222.00],
+    ["M9",  283.88,  37.20], ["M9",  283.88,  43.20], ["M9",  283.88,  49.20],
+    ["M9",  283.88,  80.40], ["M9",  283.88,  86.40], ["M9",  283.88,  92.40],
+    ["M9",  283.88, 123.60], ["M9",  283.88, 129.60], ["M9",  283.88, 135.60],
+    ["M9",  283.88, 166.80], ["M9",  283.88, 172.80], ["M9",  283.88, 178.80],
+    ["M9",  283.88, 210.00], ["M9",  283.88, 216.00], ["M9",  283.88, 222.00],
+]

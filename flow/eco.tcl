@@ -1,0 +1,93 @@
+# ====================================================================
+# eco.tcl   Hold and setup repair on extracted wires
+# ====================================================================
+
+source flow/libraries.tcl
+
+set out $::env(STAGE_OUT)
+file mkdir $out
+
+read_db $::env(STAGE_IN)
+set ::clock_tree_built 1
+read_sdc constraints/rxw_func.sdc
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Extraction annotates nothing by itself: its SPEF is read back for
+# both corners.
+proc annotate {spef} {
+    global platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
+proc figures {} {
+    list [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]
+}
+
+# --------------------------------------------------------------------
+# Routed design as it stands
+# --------------------------------------------------------------------
+
+annotate $out/before.spef
+set before [figures]
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out/hold_before.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $out/setup_before.rpt
+file delete $out/before.spef
+
+# --------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------
+
+set buffers_before 0
+foreach inst [[ord::get_db_block] getInsts] {
+    incr buffers_before [string match hold* [$inst getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+detailed_route \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
+    -output_drc           $out/drc.rpt
+
+source flow/fill.tcl
+check_placement -verbose
+
+# --------------------------------------------------------------------
+# Figures after the round
+# --------------------------------------------------------------------
+
+set buffers_after 0
+foreach inst [[ord::get_db_block] getInsts] {
+    incr buffers_after [string match hold* [$inst getName]]
+}
+
+annotate $out/after.spef
+set after [figures]
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out/hold.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $out/setup.rpt
+file delete $out/after.spef
+
+set summary [open $out/summary.txt w]
+puts $summary [format "%-14s %10s %10s" "" before after]
+foreach name {setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps} first $before last $after {
+    puts $summary [format "%-14s %10.1f %10.1f" $name $first $last]
+}
+puts $summary [format "%-14s %10d %10d" hold_buffers $buffers_before $buffers_after]
+close $summary
+
+write_db  $out/rxw.odb
+write_def $out/rxw.def
+write_verilog $out/rxw.v
