@@ -8,6 +8,10 @@ LAYOUT      = taskset -c $(FLOW_CPUS) laypnr -threads $(FLOW_THREADS) -exit
 EQUIVALENCE = eqcheck
 TOOL_HOOKS  = tools/hooks
 
+# The layout tool's tree builder takes the skew limit as an option of
+# its own.
+export CTS_ARGS = -max_skew $(CTS_MAX_SKEW)
+
 # --------------------------------------------------------------------
 # Tools on this machine
 # --------------------------------------------------------------------
