@@ -42,7 +42,7 @@ $(BUILD)/stamps/synth: $(RTL) $(SDC) tools/synth.tcl FORCE
 	$(call stamp,)
 
 $(BUILD)/stamps/floorplan: $(BUILD)/synth/rxw.v flow/libraries.tcl flow/floorplan.tcl flow/scan_swap.tcl \
-                           flow/macros.tcl flow/pins.tcl flow/grid.tcl $(SDC) FORCE
+                           flow/macros.tcl flow/pins.tcl flow/pockets.tcl flow/grid.tcl $(SDC) FORCE
 	$(call stamp,$(FLOORPLAN_SETTINGS))
 
 $(BUILD)/stamps/place: $(BUILD)/floorplan/rxw.odb flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl $(SDC) FORCE
@@ -182,8 +182,10 @@ signoff: $(BUILD)/finish/rxw.gds
 	signoff run signoff/rxw.toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
+# The bench has a folder of its own, so that it can run beside the flow
+# and the other sign-off checks.
 test:
-	signoff run signoff/rxw.toml --only lock,design,bench
+	signoff run signoff/rxw.toml --only lock,design,bench --out build/signoff/bench
 
 clean:
 	rm -rf $(BUILD)

@@ -25,6 +25,52 @@ clock_tree_synthesis \
 source flow/scan_order.tcl
 
 # --------------------------------------------------------------------
+# Last buffer of each row macro's clock
+# --------------------------------------------------------------------
+
+# Each pocket buffer of the floorplan now takes over the macro clock pin
+# nearest to it, after the tree's last buffer in the centre band.
+set block [ord::get_db_block]
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_pins [$inst findITerm clk]
+    }
+}
+set wired 0
+foreach buffer [$block getInsts] {
+    if {![string match pocket_clock_* [$buffer getName]]} {
+        continue
+    }
+    set box     [$buffer getBBox]
+    set centre  [expr {([$box xMin] + [$box xMax]) / 2}]
+    set nearest ""
+    foreach pin $macro_pins {
+        set pin_box  [$pin getBBox]
+        set distance [expr {abs([$pin_box xMin] - $centre) + abs([$pin_box yMin] - [$box yMin])}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $pin
+            set best    $distance
+        }
+    }
+    if {[[$nearest getNet] getName] eq [$buffer getName] || [string match pocket_clock_* [[$nearest getNet] getName]]} {
+        error "cts: [$buffer getName] finds a macro clock pin that another pocket buffer drives"
+    }
+    set source [$nearest getNet]
+    set net    [odb::dbNet_create $block [string map {pocket_clock pocket_clock_pin} [$buffer getName]]]
+    $nearest disconnect
+    $nearest connect $net
+    $buffer setDoNotTouch 0
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $buffer setDoNotTouch 1
+    $net setSigType CLOCK
+    $net setDoNotTouch 1
+    incr wired
+}
+puts "cts: $wired macro clock pins behind their pocket buffers"
+
+# --------------------------------------------------------------------
 # Setup repair against the propagated clocks
 # --------------------------------------------------------------------
 

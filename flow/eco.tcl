@@ -49,7 +49,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 remove_fillers
 global_route -start_incremental
 
-repair_design
+# The scan enable tree carries a slew that sign-off's electrical check
+# reads in both modes, but the functional mode's case analysis stops it
+# here. The test inputs are therefore freed for design repair alone.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 

@@ -103,6 +103,7 @@ tapcell \
     -halo_width_x   $::env(PIN_KEEPOUT) \
     -halo_width_y   [expr {2 * $row_height}]
 
+source flow/pockets.tcl
 source flow/grid.tcl
 
 # --------------------------------------------------------------------

@@ -25,6 +25,24 @@ add_pdn_stripe -grid block -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400  -
 add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400  -offset 0.513
 add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.192 -pitch 10.800 -offset 1.000
 
+# One more M5 pair runs down the middle of every channel and feeds the
+# pocket row at its outer end, which no strap of the 5.4 um pitch
+# crosses.
+set pocket_centres {}
+foreach row [[ord::get_db_block] getRows] {
+    if {[string match POCKET_* [$row getName]]} {
+        set box [$row getBBox]
+        lappend pocket_centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+    }
+}
+set pocket_centres [lsort -real -unique $pocket_centres]
+if {[llength $pocket_centres] > 1} {
+    set channel_pitch [expr {[lindex $pocket_centres 1] - [lindex $pocket_centres 0]}]
+    set channel_first [expr {[lindex $pocket_centres 0] - 0.096 - $core_llx}]
+    add_pdn_stripe -grid block -layer M5 -width 0.120 -spacing 0.072 \
+        -pitch [format %.3f $channel_pitch] -offset [format %.3f $channel_first]
+}
+
 # --------------------------------------------------------------------
 # Chip grid: M8 and M9 at the chip's pitch
 # --------------------------------------------------------------------

@@ -35,7 +35,8 @@ Register clock pins, which sign-off judges, stay under 34 ps.
 2 Attempts
 ==========
 
-Three changes were tried, as given in the table below. None was kept.
+Three changes were tried first, as given in the table below. None was
+kept.
 
 ===============================  ==========================================  ===========
 Change                           Result                                      Run
@@ -64,15 +65,55 @@ hold buffers                3,458         2,900           6,250
 worst tree pin (slow)       68.1 ps       72.5 ps         not run
 ==========================  ============  ==============  ============
 
-3 Open
+3 Fix
+=====
+
+A macro clock pin reaches 60 ps only from a buffer within a few
+microns. Each channel now gets one row of 26 sites at its outer end
+(flow/pockets.tcl), holding a tap between the last clock buffers
+(BUFx8) of its two macros. It is one of every 20th row, whose VSS and
+VDD rails lie under the M6 straps of their nets, and one more M5 pair
+down the middle of each channel feeds it through the grid's own vias.
+The buffers stand in the floorplan unwired and take over the macro
+clock pins only after the tree is built, because the tree builder
+otherwise takes each buffer's output as a clock of its own and drives
+it from the centre band (1,024 tree buffers and 421 ps of latency in a
+first try). The floorplan check leaves the pocket cells out of the
+keep-out in front of the pin edges.
+
+With BUFx4 the macro pins came to 60.2 ps at the slow corner and the
+buffer outputs to 80 ps, so BUFx8 was taken. The clock report's
+figures are given in the table below.
+
+==============================  ============  ============  ============
+Item (slow corner)              margin8       BUFx4         BUFx8
+==============================  ============  ============  ============
+macro clock pins, worst         104.9 ps      60.2 ps       37.9 ps
+macro clock pins, typical       97.1 ps       39.7 ps       26.8 ps
+tree pins over 60 ps            11            50            10
+worst tree pin                  68.1 ps       80.2 ps       67.6 ps
+macro latency, spread           55.9 ps       32.1 ps       33.3 ps
+hold buffers                    3,458         3,411         3,619
+router violations               0             0             0
+==============================  ============  ============  ============
+
+The BUFx8 column is the run pocket_bufx8, whose repair stage also frees
+scan_en and test_mode from the functional case analysis while slew is
+repaired. The case analysis had hidden the scan enable tree's slew from
+the repair, and sign-off's electrical check, which reads that tree in
+both modes, found one pin at 0.328 ns against its 0.32 ns limit. Three
+nets were repaired, and sign-off then gave::
+
+    PASS  electrical   13 of 13 items passed, 326 s
+    PASS  slack        42 of 42 items passed, 328 s
+    figures: period_ns=0.67817 setup_slack_ns=0.013895 hold_slack_ns=0.006593
+
+4 Open
 ======
 
-A macro clock pin can reach 60 ps only from a buffer within a few
-microns. That needs one row at the outer end of each channel, with a
-tap and the two macros' last clock buffers, fed from the M6 straps that
-cross it at 1.45 and 1.83 um from the core edge. The floorplan check's
-keep-out in front of the pin edges forbids any cell there today, so the
-change belongs to the floorplan and its check together. The clock-gate
-pins over the limit (61 to 68 ps at the slow corner, at most 57 ps at
-the typical one) need their leaf nets split by place. Both stand in
-signoff/pending under clock-report.
+The ten tree pins still over the limit at the slow corner (at most
+57 ps at the typical one) are clock-gate inputs of the ring macros and
+the root input of reg_clk. The gates hang on leaf nets of up to 60 um,
+which need splitting by place without unbalancing the tree, as the
+attempts of section 2 did. They stand in signoff/pending under
+clock-report.

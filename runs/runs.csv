@@ -13,3 +13,6 @@ route_hold_margin8,83892,cells,edge_rows,300.3x231.1,eco route (sign-off timing)
 power_bumps,83892,cells,edge_rows,300.3x231.1,eco route (sign-off power and drop),,,,0,0,60954,3458,87.5,100.5,1.40,power_grid.rst
 tree_small_clusters,83892,cells,edge_rows,300.3x231.1,eco route (flow timing),17.6,0.0,8.1,0,0,,2900,,,,clock_slew.rst
 tree_long_wires,83892,cells,edge_rows,300.3x231.1,eco route (flow timing),-27.3,-51.2,7.8,0,0,,6250,,,,clock_slew.rst
+signoff_first,83892,cells,edge_rows,300.3x231.1,eco route (whole sign-off),15.8,0.0,2.3,0,0,60954,3458,87.5,100.5,1.40,signoff_first.rst
+pocket_bufx4,83892,cells,edge_rows,300.3x231.1,eco route (flow timing),15.2,0.0,8.9,0,0,,3411,,,,clock_slew.rst
+pocket_bufx8,83892,cells,edge_rows,300.3x231.1,eco route (sign-off slack),13.9,0.0,6.6,0,0,,3619,,,,clock_slew.rst

@@ -193,7 +193,12 @@ foreach inst $macros {
             lappend blocked "[$inst getName] faces [$other getName]"
         }
     }
+    # The pocket row at a channel's outer end holds only the last clock
+    # buffers of its two macros and their tap.
     foreach cell $cells {
+        if {[string match pocket_* [$cell getName]]} {
+            continue
+        }
         if {[overlaps $strip [box_of $cell]]} {
             lappend blocked "[$cell getName] before [$inst getName]"
         }
@@ -308,7 +313,7 @@ proc loads_through {net {ports ""}} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
                 set out [[$inst getFirstOutput] getNet]
                 if {$out ne "NULL"} {
                     lappend pending $out

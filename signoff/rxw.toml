@@ -96,6 +96,15 @@ stage  = "layout"
 reason = "the flip-flops become scan flip-flops after the floorplan and the chains are stitched after placement"
 
 # ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["fr_exp"]
+reason = "the FFT return exponent is reserved for the final revision and ignored in the base"
+
+# ------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------
 
@@ -110,6 +119,19 @@ scheme = "other"
 from   = ["core_rst_n", "reg_rst_n"]
 modes  = ["shift"]
 reason = "test_mode takes the reset pins past the synchronizers while shifting"
+
+# The register port's request and acknowledge levels each cross through
+# a two-stage synchronizer; address, data, the write flag and the read
+# data are held stable while the level that qualifies them crosses.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_csr.request_level", "u_csr.acknowledge_level"]
+reason = "four-phase handshake levels of the register port"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.request_address", "u_csr.request_data", "u_csr.request_write", "u_csr.read_data"]
+reason = "held by the sending side until the synchronized level has been answered"
 
 # ------------------------------------------------------------------
 # Power

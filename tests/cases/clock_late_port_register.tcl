@@ -8,7 +8,7 @@
 set block  [ord::get_db_block]
 set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
-# Register behind the port, through input and hold buffers
+# Register behind the port, through buffers and inverter pairs
 set net [[$block findBTerm {fe_i[0]}] getNet]
 set register ""
 for {set depth 0} {$depth < 16 && $register eq ""} {incr depth} {
@@ -22,7 +22,7 @@ for {set depth 0} {$depth < 16 && $register eq ""} {incr depth} {
             set register [$iterm getInst]
             break
         }
-        if {[regexp {^(BUF|HB)} [$master getName]]} {
+        if {[regexp {^(BUF|HB|INV)} [$master getName]]} {
             set next [[[$iterm getInst] findITerm Y] getNet]
         }
     }
