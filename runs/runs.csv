@@ -16,3 +16,5 @@ tree_long_wires,83892,cells,edge_rows,300.3x231.1,eco route (flow timing),-27.3,
 signoff_first,83892,cells,edge_rows,300.3x231.1,eco route (whole sign-off),15.8,0.0,2.3,0,0,60954,3458,87.5,100.5,1.40,signoff_first.rst
 pocket_bufx4,83892,cells,edge_rows,300.3x231.1,eco route (flow timing),15.2,0.0,8.9,0,0,,3411,,,,clock_slew.rst
 pocket_bufx8,83892,cells,edge_rows,300.3x231.1,eco route (sign-off slack),13.9,0.0,6.6,0,0,,3619,,,,clock_slew.rst
+final_draft_place,86176,cells,edge_rows,300.3x231.1,placement (ideal clocks),30.4,0.0,-3.2,,,,,,,,final_draft_trial.rst
+final_draft_route,86176,cells,edge_rows,300.3x231.1,eco route (sign-off slack),7.3,0.0,0.2,0,0,,3680,,,,final_draft_trial.rst
