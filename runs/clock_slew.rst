@@ -113,7 +113,25 @@ nets were repaired, and sign-off then gave::
 
 The ten tree pins still over the limit at the slow corner (at most
 57 ps at the typical one) are clock-gate inputs of the ring macros and
-the root input of reg_clk. The gates hang on leaf nets of up to 60 um,
-which need splitting by place without unbalancing the tree, as the
-attempts of section 2 did. They stand in signoff/pending under
-clock-report.
+the root input of reg_clk. The ring gates stand along the band's edges
+at their channels' mouths, and leaf nets of 120 to 150 um of wire
+reach them from the band.
+
+One more attempt (run far_gate_buffers) gave each group of gates over
+50 ps a BUFx8 of its own at the group's centre, in the repair stage on
+extracted wires. It buffered 18 leaf nets, moved the ring macros' clock
+arrival by the buffer's delay, and left the repair with the figures in
+the table below. It was not kept.
+
+==========================  ============  ===============
+Item (flow, extracted)      pocket_bufx8  far_gate_buffers
+==========================  ============  ===============
+setup WNS                   +21.0 ps      -7.4 ps
+hold WNS                    +8.8 ps       -5.5 ps
+hold buffers                3,619         9,823
+router violations           0             0
+==========================  ============  ===============
+
+The pins stand in signoff/pending under clock-report with the figures of
+run pocket_bufx8. Sign-off's own clock-pin check, at the typical corner,
+passes.
