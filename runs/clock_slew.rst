@@ -133,5 +133,5 @@ router violations           0             0
 ==========================  ============  ===============
 
 The pins stand in signoff/pending under clock-report with the figures of
-run pocket_bufx8. Sign-off's own clock-pin check, at the typical corner,
-passes.
+run pocket_bufx8. Sign-off judges the register clock pins at the typical
+corner, and they pass.
