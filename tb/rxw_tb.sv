@@ -136,9 +136,7 @@ module rxw_tb;
   logic [31:0] m_fr_data  [2];
   int          m_fr_src   [2];
   int          m_fr_k     [2];
-  bit          running;
-
-  initial sb_init();
+  logic [7:0]  m_fr_exp;
 
   always @(posedge core_clk) begin
     sb_edge(core_rst_n);
@@ -150,7 +148,7 @@ module rxw_tb;
     end
 
     // outputs of this cycle
-    if (cycle > 5) begin
+    if (!loose()) begin
       if ($isunknown(fi_valid) || $isunknown(ce_valid)) fail($sformatf("unknown valid: fi %b ce %b", fi_valid, ce_valid));
       for (int l = 0; l < 2; l++) begin
         if (fi_valid[l] === 1'b1 && $isunknown({fi_stream[2 * l +: 2], fi_start[l], fi_exp[4 * l +: 4], fi_i[16 * l +: 16], fi_q[16 * l +: 16]}))
@@ -170,67 +168,126 @@ module rxw_tb;
       fe_drive(l, m_fe_valid[l], m_fe_tag[l], m_fe_start[l], m_fe_long[l], m_fe_data[l], m_fe_src[l], m_fe_pos[l]);
       fr_drive(l, m_fr_valid[l], m_fr_tag[l], m_fr_start[l], m_fr_data[l], m_fr_src[l], m_fr_k[l]);
     end
-    fe_valid  <= {m_fe_valid[1], m_fe_valid[0]};
-    fe_stream <= {m_fe_tag[1], m_fe_tag[0]};
-    fe_start  <= {m_fe_start[1], m_fe_start[0]};
-    fe_long   <= {m_fe_long[1], m_fe_long[0]};
-    fe_i      <= {m_fe_data[1][15:0], m_fe_data[0][15:0]};
-    fe_q      <= {m_fe_data[1][31:16], m_fe_data[0][31:16]};
-    fr_valid  <= {m_fr_valid[1], m_fr_valid[0]};
-    fr_stream <= {m_fr_tag[1], m_fr_tag[0]};
-    fr_start  <= {m_fr_start[1], m_fr_start[0]};
-    fr_i      <= {m_fr_data[1][15:0], m_fr_data[0][15:0]};
-    fr_q      <= {m_fr_data[1][31:16], m_fr_data[0][31:16]};
-    fr_exp    <= 8'($urandom);
+    m_fr_exp = 8'(rand32());
+  end
+
+  // Inputs change half a cycle after the edge, so no clock-gate delay in
+  // a netlist can make a register take the next cycle's value.
+  always @(negedge core_clk) begin
+    fe_valid  = {m_fe_valid[1], m_fe_valid[0]};
+    fe_stream = {m_fe_tag[1], m_fe_tag[0]};
+    fe_start  = {m_fe_start[1], m_fe_start[0]};
+    fe_long   = {m_fe_long[1], m_fe_long[0]};
+    fe_i      = {m_fe_data[1][15:0], m_fe_data[0][15:0]};
+    fe_q      = {m_fe_data[1][31:16], m_fe_data[0][31:16]};
+    fr_valid  = {m_fr_valid[1], m_fr_valid[0]};
+    fr_stream = {m_fr_tag[1], m_fr_tag[0]};
+    fr_start  = {m_fr_start[1], m_fr_start[0]};
+    fr_i      = {m_fr_data[1][15:0], m_fr_data[0][15:0]};
+    fr_q      = {m_fr_data[1][31:16], m_fr_data[0][31:16]};
+    fr_exp    = m_fr_exp;
   end
 
   // ------------------------------------------------------------------
   // Register port
   // ------------------------------------------------------------------
+  // One server process drives and checks every transfer, so that this
+  // code exists once in the compiled model. Callers post a request and
+  // wait until its ticket is done, which grants the port in request order.
 
-  int     csr_ticket;
-  int     csr_serving;
-  longint reg_edges;
-  longint reg_fall_edge = 0;
-  bit     reg_low = 1;
-  longint core_fall_edge = -100;
-  bit     ack_strict = 1;
+  localparam int NREQ     = 64;
+  localparam int OP_WRITE = 0;
+  localparam int OP_READ  = 1;
+  localparam int OP_CUT   = 2;
+  localparam int OP_FLUSH = 3;
 
-  // edges of reg_clk, and the edge numbers of reset pin changes
+  int          req_posted = 0;
+  int          req_done = 0;
+  event        req_new;
+  event        req_end;
+  int          req_op     [NREQ];
+  logic [11:0] req_addr   [NREQ];
+  logic [31:0] req_data   [NREQ];
+  bit          req_lax    [NREQ];
+  logic [31:0] req_rdata  [NREQ];
+  longint      req_a      [NREQ];
+  longint      req_b      [NREQ];
+  int          req_which  [NREQ];
+  bit          req_write  [NREQ];
+  int          req_offset [NREQ];
+  real         req_sub_ns [NREQ];
+  int          req_order  [NREQ];
+  bit          req_drop   [NREQ];
+
+  longint reg_edges = 0;
+
+  // the port reset is low from time 0 and acts within 3 reg_clk cycles
   always @(posedge reg_clk) begin
     reg_edges++;
-    if (!reg_rst_n && !reg_low) begin
-      reg_low = 1;
-      reg_fall_edge = reg_edges;
-    end else if (reg_rst_n) begin
-      reg_low = 0;
-    end
-    if (!core_rst_n && core_fall_edge < 0) core_fall_edge = reg_edges;
-    if (core_rst_n) core_fall_edge = -100;
     if (reg_edges > 5 && $isunknown(csr_ack)) fail("csr_ack unknown");
-    if (csr_ack === 1'b1 && !csr_write && $isunknown(csr_rdata)) fail($sformatf("csr_rdata unknown for address %03x", csr_addr));
   end
 
-  // the port is granted in request order
-  task automatic csr_acquire();
-    int ticket;
-    ticket = csr_ticket++;
-    while (csr_serving != ticket) @(posedge reg_clk);
-  endtask
-
-  function automatic void csr_release();
-    csr_serving++;
+  function automatic int csr_post(input int op, input logic [11:0] addr, input logic [31:0] data, input bit lax);
+    int slot;
+    slot = req_posted % NREQ;
+    req_op[slot] = op;
+    req_addr[slot] = addr;
+    req_data[slot] = data;
+    req_lax[slot] = lax;
+    req_posted++;
+    -> req_new;
+    return slot;
   endfunction
 
-  task automatic csr_raw(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+  task automatic csr_transfer(input int op, input logic [11:0] addr, input logic [31:0] data, input bit lax,
+                              output logic [31:0] rdata, output longint a, output longint b);
+    int ticket, slot;
+    ticket = req_posted;
+    slot = csr_post(op, addr, data, lax);
+    while (req_done <= ticket) @(req_end);
+    rdata = req_rdata[slot];
+    a = req_a[slot];
+    b = req_b[slot];
+  endtask
+
+  task automatic csr_wr(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] rdata;
+    longint      a, b;
+    csr_transfer(OP_WRITE, addr, data, 0, rdata, a, b);
+  endtask
+
+  task automatic csr_rd(input logic [11:0] addr, output logic [31:0] data, input bit lax = 0);
+    longint a, b;
+    csr_transfer(OP_READ, addr, 0, lax, data, a, b);
+  endtask
+
+  task automatic csr_check(input logic [11:0] addr);
+    logic [31:0] data;
+    longint      a, b;
+    csr_transfer(OP_READ, addr, 0, 0, data, a, b);
+  endtask
+
+  // reads held back while their stream was returning
+  task automatic csr_flush();
+    logic [31:0] data;
+    longint      a, b;
+    csr_transfer(OP_FLUSH, 0, 0, 0, data, a, b);
+  endtask
+
+  task automatic check_map();
+    for (int a = 0; a < 96; a++) csr_check(12'(a));
+  endtask
+
+  // lax: a reset may stretch the handshake
+  task automatic csr_raw(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input bit lax,
                          output logic [31:0] rdata, output longint a, output longint b);
     int n;
-    csr_acquire();
     @(posedge reg_clk);
-    csr_req <= 1;
-    csr_write <= write;
-    csr_addr <= addr;
-    csr_wdata <= write ? wdata : 32'($urandom);
+    #1.0;
+    csr_req = 1;
+    csr_write = write;
+    csr_addr = addr;
+    csr_wdata = write ? wdata : 32'(rand32());
     a = cycle;
     n = 0;
     do begin
@@ -238,20 +295,24 @@ module rxw_tb;
       n++;
     end while (csr_ack !== 1'b1 && n < 64);
     if (csr_ack !== 1'b1) fail($sformatf("register %03x: no csr_ack", addr));
-    else if (n > 17 && ack_strict) fail($sformatf("register %03x: csr_ack after %0d reg_clk cycles", addr, n - 1));
+    else if (n > 17 && !lax) fail($sformatf("register %03x: csr_ack after %0d reg_clk cycles", addr, n - 1));
+    if (!write && csr_ack === 1'b1 && $isunknown(csr_rdata)) fail($sformatf("csr_rdata unknown for address %03x", addr));
     rdata = csr_rdata;
     b = cycle;
-    csr_req <= 0;
+    #1.0;
+    if (trace) $display("trace %0d: register %s %03x %08x, cycles %0d-%0d", cycle, write ? "write" : "read", addr,
+                        write ? wdata : rdata, a, b);
+    csr_req = 0;
     n = 0;
     do begin
       @(posedge reg_clk);
       n++;
     end while (csr_ack !== 1'b0 && n < 64);
-    if (n > 9 && ack_strict) fail($sformatf("register %03x: csr_ack fell %0d reg_clk cycles after csr_req", addr, n - 1));
-    csr_write <= $urandom_range(0, 1);
-    csr_addr <= 12'($urandom);
-    csr_wdata <= $urandom;
-    csr_release();
+    if (n > 9 && !lax) fail($sformatf("register %03x: csr_ack fell %0d reg_clk cycles after csr_req", addr, n - 1));
+    #1.0;
+    csr_write = rand_range(0, 1);
+    csr_addr = 12'(rand32());
+    csr_wdata = rand32();
   endtask
 
   // writes that change what a symbol latches at its return
@@ -259,35 +320,41 @@ module rxw_tb;
     return addr == ADDR_NPRB || (addr >= ADDR_COEF && addr < ADDR_COEF + 25);
   endfunction
 
-  task automatic csr_wr(input logic [11:0] addr, input logic [31:0] data);
-    logic [31:0] rdata;
-    longint      a, b;
-    if (return_sensitive(addr)) begin
-      return_hold = 1;
-      repeat (4) @(posedge core_clk);
+  initial begin
+    int          slot;
+    bit          hold;
+    logic [11:0] addr;
+    forever begin
+      while (req_done == req_posted) @(req_new);
+      if (req_posted - req_done > NREQ) fail("bench: register requests overran their slots");
+      slot = req_done % NREQ;
+      addr = req_addr[slot];
+      case (req_op[slot])
+        OP_WRITE: begin
+          hold = return_sensitive(addr);
+          if (hold) begin
+            return_hold = 1;
+            repeat (4) @(posedge core_clk);
+          end
+          csr_raw(1, addr, req_data[slot], req_lax[slot], req_rdata[slot], req_a[slot], req_b[slot]);
+          csr_written(addr, req_data[slot], req_a[slot], req_b[slot]);
+          if (hold) begin
+            repeat (4) @(posedge core_clk);
+            return_hold = 0;
+          end
+        end
+        OP_READ: begin
+          csr_raw(0, addr, 0, req_lax[slot], req_rdata[slot], req_a[slot], req_b[slot]);
+          void'(csr_read_check(addr, req_rdata[slot], req_a[slot], req_b[slot]));
+        end
+        OP_CUT:   serve_cut(slot);
+        OP_FLUSH: check_deferred();
+        default:  fail("bench: unknown register request");
+      endcase
+      req_done++;
+      -> req_end;
     end
-    csr_raw(1, addr, data, rdata, a, b);
-    csr_written(addr, data, a, b);
-    if (return_sensitive(addr)) begin
-      repeat (4) @(posedge core_clk);
-      return_hold = 0;
-    end
-  endtask
-
-  task automatic csr_rd(input logic [11:0] addr, output logic [31:0] data);
-    longint a, b;
-    csr_raw(0, addr, 0, data, a, b);
-    void'(csr_read_check(addr, data, a, b));
-  endtask
-
-  task automatic csr_check(input logic [11:0] addr);
-    logic [31:0] data;
-    csr_rd(addr, data);
-  endtask
-
-  task automatic check_map();
-    for (int a = 0; a < 96; a++) csr_check(12'(a));
-  endtask
+  end
 
   // ------------------------------------------------------------------
   // Resets
@@ -309,6 +376,26 @@ module rxw_tb;
     reg_rst_n = 0;
     #(width_ns);
     reg_rst_n = 1;
+  endtask
+
+  // test_mode takes both reset pins past the synchronizers. It rises
+  // while the pins are low and falls once the synchronizers have caught
+  // up with the released pins, so the internal resets never pulse.
+  task automatic test_mode_reset();
+    start_hold = 1;
+    repeat (6) @(posedge core_clk);
+    #0.13;
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    #80.0;
+    test_mode = 1;
+    #20.0;
+    core_rst_n = 1;
+    reg_rst_n = 1;
+    #100.0;
+    test_mode = 0;
+    start_hold = 0;
+    repeat (8) @(posedge core_clk);
   endtask
 
   task automatic power_up();
@@ -360,15 +447,33 @@ module rxw_tb;
     while (sym_state[id] != ST_ISSUED && sym_state[id] != ST_ABANDONED) @(posedge core_clk);
   endtask
 
-  // everything sent has left, plus time for the last decisions
+  // Waits until everything sent has left, plus time for the last
+  // decisions. One process does the waiting for every caller.
+  int   quiet_asked = 0;
+  int   quiet_done = 0;
+  int   quiet_margin;
+  event quiet_ask;
+  event quiet_end;
+
   task automatic wait_quiet(input int margin = 1200);
+    int ticket;
+    ticket = quiet_asked++;
+    quiet_margin = margin;
+    -> quiet_ask;
+    while (quiet_done <= ticket) @(quiet_end);
+  endtask
+
+  initial forever begin
     longint limit;
+    while (quiet_done == quiet_asked) @(quiet_ask);
     limit = cycle + 400000;
     while (!sb_idle() && cycle < limit) @(posedge core_clk);
     if (!sb_idle()) fail("traffic did not drain");
-    wait_core(margin);
-    check_deferred();
-  endtask
+    wait_core(quiet_margin);
+    csr_flush();
+    quiet_done++;
+    -> quiet_end;
+  end
 
   // ------------------------------------------------------------------
   // Stream programs
@@ -377,21 +482,23 @@ module rxw_tb;
   // leaves the ramp to the detector; a wanted ramp of -1 checks nothing
   // beyond the candidates that the register and decision history allow.
 
+  localparam int NPROG = 40;
+
   int prog_n     [6];
-  int prog_code  [6][24];
-  int prog_want  [6][24];
-  int prog_long  [6][24];
-  int prog_fe    [6][24];
-  int prog_fr    [6][24];
-  int prog_gap   [6][24];
-  int prog_delay [6][24];
-  int prog_key   [6][24];
-  int prog_ids   [6][24];
+  int prog_code  [6][NPROG];
+  int prog_want  [6][NPROG];
+  int prog_long  [6][NPROG];
+  int prog_fe    [6][NPROG];
+  int prog_fr    [6][NPROG];
+  int prog_gap   [6][NPROG];
+  int prog_delay [6][NPROG];
+  int prog_key   [6][NPROG];
+  int prog_ids   [6][NPROG];
 
   function automatic void prog_clear();
     for (int s = 0; s < 6; s++) begin
       prog_n[s] = 0;
-      for (int i = 0; i < 24; i++) begin
+      for (int i = 0; i < NPROG; i++) begin
         prog_code[s][i] = -1;
         prog_want[s][i] = -1;
         prog_long[s][i] = 0;
@@ -409,6 +516,10 @@ module rxw_tb;
                                    input int want = -2, input int fe_mode = FE_RANDOM);
     int i;
     i = prog_n[s];
+    if (i == NPROG) begin
+      fail($sformatf("bench: program of stream %0d is full", s));
+      return;
+    end
     prog_code[s][i] = code;
     prog_want[s][i] = want == -2 ? code : want;
     prog_long[s][i] = long_flag;
@@ -439,23 +550,35 @@ module rxw_tb;
     end
   endtask
 
-  int programs_running;
+  // Programs are forked from this one process, so that run_program
+  // exists once however many tests start programs.
+  int         programs_running = 0;
+  logic [5:0] prog_go = 0;
+  event       prog_start;
 
-  task automatic run_program_counted(input int s);
-    run_program(s);
-    programs_running--;
-  endtask
+  initial forever begin
+    while (prog_go == 0) @(prog_start);
+    for (int s = 0; s < 6; s++) begin
+      if (!prog_go[s]) continue;
+      prog_go[s] = 0;
+      fork
+        automatic int stream = s;
+        begin
+          run_program(stream);
+          programs_running--;
+        end
+      join_none
+    end
+  end
 
   task automatic start_programs();
     for (int s = 0; s < 6; s++) if (prog_n[s] > 0) set_ramp(s, prog_code[s][0]);
     for (int s = 0; s < 6; s++) begin
       if (prog_n[s] == 0) continue;
       programs_running++;
-      fork
-        automatic int stream = s;
-        run_program_counted(stream);
-      join_none
+      prog_go[s] = 1;
     end
+    -> prog_start;
   endtask
 
   task automatic run_programs();
@@ -692,9 +815,8 @@ module rxw_tb;
         count = 0;
         while (!(sym_state[id] == ST_ISSUING && cycle > sym_start[id] + 30) && sym_state[id] != ST_ISSUED
                && sym_state[id] != ST_ABANDONED && count < 16) begin
-          wdata = 32'(8 | $urandom_range(0, 4));
-          csr_raw(1, ADDR_RAMP_CFG + 12'(s), wdata, rdata, a[count], b[count]);
-          csr_written(ADDR_RAMP_CFG + 12'(s), wdata, a[count], b[count]);
+          wdata = 32'(8 | rand_range(0, 4));
+          csr_transfer(OP_WRITE, ADDR_RAMP_CFG + 12'(s), wdata, 0, rdata, a[count], b[count]);
           count++;
         end
         csr_wr(ADDR_RAMP_CFG + 12'(s), keep);
@@ -786,25 +908,29 @@ module rxw_tb;
     for (int s = 0; s < 6; s++) begin
       for (int i = 0; i < 3; i++) begin
         prog_add(s, (s + i + 3) % 5, 0, i == 1 ? FR_EDGES : FR_HALF);
-        prog_delay[s][i] = (2 - i) * 13152 + $urandom_range(0, 700);
+        prog_delay[s][i] = (2 - i) * 13152 + rand_range(0, 700);
       end
     end
     run_programs();
     wait_quiet();
 
-    // a stream's first symbol starts while another's tail waits
-    prog_clear();
-    for (int l = 0; l < 2; l++) begin
-      prog_add(3 * l, 1, 0, FR_HALF);
-      prog_add(3 * l, 2, 0, FR_EDGES);
-      prog_delay[3 * l][0] = 13152;
-      prog_add(3 * l + 1, 3, 0, FR_EDGES);
-      prog_delay[3 * l + 1][0] = 13152 + 590 + 9 * l;
-      prog_add(3 * l + 2, 4, 0, FR_EDGES);
-      prog_delay[3 * l + 2][0] = 13152;
+    // a stream's first symbol starts while another's tail waits, with
+    // mixed ramps and then with equal ramps, whose window ends and so
+    // returns stay in step
+    for (int variant = 0; variant < 2; variant++) begin
+      prog_clear();
+      for (int l = 0; l < 2; l++) begin
+        prog_add(3 * l, variant ? 3 : 1, 0, FR_HALF);
+        prog_add(3 * l, variant ? 3 : 2, 0, FR_EDGES);
+        prog_delay[3 * l][0] = 13152;
+        prog_add(3 * l + 1, 3, 0, FR_EDGES);
+        prog_delay[3 * l + 1][0] = 13152 + 590 + 9 * l;
+        prog_add(3 * l + 2, variant ? 3 : 4, 0, FR_EDGES);
+        prog_delay[3 * l + 2][0] = 13152;
+      end
+      run_programs();
+      wait_quiet();
     end
-    run_programs();
-    wait_quiet();
 
     // saturating taps, short symbols, random gaps and ignored tags
     load_coef(COEF_EXTREME);
@@ -924,12 +1050,55 @@ module rxw_tb;
     check_detect(0, 0, 23);
     check_detect(3, 0, 23);
 
-    // the longest slot at full scale
+    // one PRB and a decision per symbol; four returns of every stream
+    // are held back and come back to back, with detector reads in between
+    detector_setup(1, 1, 32'h0f, 1, 2, 3, 4);
+    prog_clear();
+    for (int s = 0; s < 6; s++) begin
+      for (int i = 0; i < 4; i++) begin
+        prog_add(s, (s + i) % 5, i == 0, FR_HALF);
+        prog_delay[s][i] = (3 - i) * 13152 + 5 * s;
+      end
+    end
+    mem_stop = 0;
+    fork
+      memory_traffic();
+    join_none
+    run_programs();
+    wait_quiet();
+    mem_stop = 1;
+    wait_core(400);
+    check_status();
+    for (int s = 0; s < 6; s++) check_detect(s, 0, 0);
+
+    // decision sweeps over the whole band while the stream's next symbol
+    // already returns
+    detector_setup(264, 1, 32'h20, 1, 2, 3, 4);
+    prog_clear();
+    for (int s = 0; s < 6; s++) begin
+      for (int i = 0; i < 3; i++) begin
+        prog_add(s, (s + 2 * i) % 5, i == 0, FR_INTERFERER);
+        prog_delay[s][i] = (2 - i) * 13152 + 200 * (s % 3);
+      end
+    end
+    mem_stop = 0;
+    fork
+      memory_traffic();
+    join_none
+    run_programs();
+    wait_quiet();
+    mem_stop = 1;
+    wait_core(400);
+    check_status();
+    for (int s = 0; s < 6; s++) check_detect(s, 0, 4);
+
+    // the longest slot at full scale and the start of the next, with the
+    // longest ramp on lane 1
     detector_setup(264, 32, 32'h0f, 4, 16, 48, 96);
     prog_clear();
     for (int s = 0; s < 6; s++)
-      for (int i = 0; i < 32; i++)
-        prog_add(s, s < 3 ? -1 : 0, i == 0, s < 3 ? FR_INTERFERER : FR_FULL);
+      for (int i = 0; i < 40; i++)
+        prog_add(s, s < 3 ? -1 : 4, i == 0, s < 3 ? FR_INTERFERER : FR_FULL);
     run_programs();
     wait_quiet();
     check_status();
@@ -951,14 +1120,14 @@ module rxw_tb;
   task automatic memory_traffic();
     int lane;
     while (!mem_stop) begin
-      lane = $urandom_range(0, 1);
-      case ($urandom_range(0, 6))
-        0: csr_wr(ADDR_WEIGHT + 12'(256 * lane + $urandom_range(120, 255)), $urandom);
-        1: csr_wr(ADDR_WEIGHT2 + 12'($urandom_range(120, 255)), $urandom);
-        2: csr_check(ADDR_WEIGHT + 12'(256 * lane + $urandom_range(0, 255)));
-        3: csr_check(ADDR_WEIGHT2 + 12'($urandom_range(0, 255)));
-        4: csr_check(detect_addr($urandom_range(0, 5), $urandom_range(0, 23)));
-        5: csr_check(ADDR_RAMP_STAT + 12'($urandom_range(0, 5)));
+      lane = rand_range(0, 1);
+      case (rand_range(0, 6))
+        0: csr_wr(ADDR_WEIGHT + 12'(256 * lane + rand_range(120, 255)), rand32());
+        1: csr_wr(ADDR_WEIGHT2 + 12'(rand_range(120, 255)), rand32());
+        2: csr_check(ADDR_WEIGHT + 12'(256 * lane + rand_range(0, 255)));
+        3: csr_check(ADDR_WEIGHT2 + 12'(rand_range(0, 255)));
+        4: csr_check(detect_addr(rand_range(0, 5), rand_range(0, 23)));
+        5: csr_check(ADDR_RAMP_STAT + 12'(rand_range(0, 5)));
         default: csr_check(ADDR_DROPS + 12'(lane));
       endcase
       mem_ops++;
@@ -1006,10 +1175,10 @@ module rxw_tb;
 
     // weight windows, per lane and both lanes
     for (int l = 0; l < 2; l++)
-      for (int w = 0; w < 256; w++) csr_wr(ADDR_WEIGHT + 12'(256 * l + w), $urandom);
+      for (int w = 0; w < 256; w++) csr_wr(ADDR_WEIGHT + 12'(256 * l + w), rand32());
     for (int l = 0; l < 2; l++)
       for (int w = l; w < 256; w += 2) csr_check(ADDR_WEIGHT + 12'(256 * l + w));
-    for (int w = 0; w < 256; w += 9) csr_wr(ADDR_WEIGHT2 + 12'(w), $urandom);
+    for (int w = 0; w < 256; w += 9) csr_wr(ADDR_WEIGHT2 + 12'(w), rand32());
     for (int w = 0; w < 256; w += 9) begin
       csr_check(ADDR_WEIGHT + 12'(w));
       csr_check(ADDR_WEIGHT + 12'(256 + w));
@@ -1065,18 +1234,41 @@ module rxw_tb;
 
   task automatic cut_trial(input int which, input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                            input int offset, input real sub_ns, input int order, input bit drop_req);
-    logic [31:0] saved, data, stored, want_read, other;
-    int          n, cf, cr, rf, rr, ack_edge;
-    bit          acked, early, dropped, injected;
+    int ticket, slot;
+    ticket = req_posted;
+    slot = csr_post(OP_CUT, addr, wdata, 0);
+    req_which[slot] = which;
+    req_write[slot] = write;
+    req_offset[slot] = offset;
+    req_sub_ns[slot] = sub_ns;
+    req_order[slot] = order;
+    req_drop[slot] = drop_req;
+    while (req_done <= ticket) @(req_end);
+  endtask
 
+  task automatic serve_cut(input int slot);
+    logic [11:0] addr;
+    logic [31:0] wdata, saved, data, stored, want_read;
+    int          which, offset, order, n, cf, cr, rf, rr, ack_edge;
+    real         sub_ns;
+    bit          write, drop_req, acked, early, dropped, injected;
+
+    addr = req_addr[slot];
+    wdata = req_data[slot];
+    which = req_which[slot];
+    write = req_write[slot];
+    offset = req_offset[slot];
+    sub_ns = req_sub_ns[slot];
+    order = req_order[slot];
+    drop_req = req_drop[slot];
     saved = register_kind(addr) == KIND_WEIGHT ? wmem[addr[8]][addr[7:0]] : regs[addr];
     stored = register_kind(addr) == KIND_WEIGHT ? wdata : stored_value(addr, wdata);
-    csr_acquire();
     @(posedge reg_clk);
-    csr_req <= 1;
-    csr_write <= write;
-    csr_addr <= addr;
-    csr_wdata <= wdata;
+    #1.0;
+    csr_req = 1;
+    csr_write = write;
+    csr_addr = addr;
+    csr_wdata = wdata;
     injected = 0;
     fork
       begin
@@ -1115,7 +1307,8 @@ module rxw_tb;
       if (!reg_rst_n && rf < 0) rf = n;
       if (reg_rst_n && rf >= 0 && rr < 0) rr = n;
       if (drop_req && !reg_rst_n) begin
-        csr_req <= 0;
+        #1.0;
+        csr_req = 0;
         dropped = 1;
         break;
       end
@@ -1132,7 +1325,8 @@ module rxw_tb;
       end
     end
     if (!acked && !dropped) fail($sformatf("register %03x: transfer cut by a reset never acknowledged", addr));
-    csr_req <= 0;
+    #1.0;
+    csr_req = 0;
 
     // read data and the state the transfer leaves
     if (acked && !write) begin
@@ -1149,7 +1343,6 @@ module rxw_tb;
       n++;
     end
     if (csr_ack !== 1'b0) fail("csr_ack stuck after a cut transfer");
-    csr_release();
     repeat (12) @(posedge reg_clk);
     repeat (10) @(posedge core_clk);
 
@@ -1157,7 +1350,7 @@ module rxw_tb;
     if (which & 1) saved = after_core_reset(addr, saved);
     if (write) begin
       if (dropped) begin
-        csr_raw(0, addr, 0, data, cf, cr);
+        csr_raw(0, addr, 0, 0, data, cf, cr);
         if (data !== saved && data !== stored)
           fail($sformatf("register %03x after a cut write: %08x, neither %08x nor %08x", addr, data, saved, stored));
         stored = data;
@@ -1202,6 +1395,13 @@ module rxw_tb;
     end
     $display("cut transfers: %0d, %0d acknowledged early", cut_trials, cut_early);
 
+    // resets past the synchronizers
+    csr_wr(ADDR_MARGIN, 32'h5a);
+    csr_wr(ADDR_WEIGHT + 12'h1c9, 32'h1234_5678);
+    test_mode_reset();
+    check_map();
+    csr_check(ADDR_WEIGHT + 12'h1c9);
+
     // the block works after minimum-length resets
     feed_setup(FEED_RANDOM, 0, 0);
     return_setup(20, 0, 0);
@@ -1235,11 +1435,12 @@ module rxw_tb;
     reg_reset(85.0);
     repeat (8) @(posedge reg_clk);
     check_map();
+    csr_wr(ADDR_WEIGHT + 12'h1e0, 32'h0ddb_a11e);
     for (int offset = 1; offset <= 9; offset += 2) begin
       for (int drop = 0; drop < 2; drop++) begin
-        cut_trial(2, 1, ADDR_WEIGHT + 12'h0d0 + 12'(offset), $urandom, offset, 0.3, 0, drop);
+        cut_trial(2, 1, ADDR_WEIGHT + 12'h0d0 + 12'(offset), rand32(), offset, 0.3, 0, drop);
         cut_trial(2, 0, ADDR_WEIGHT + 12'h1e0, 0, offset, 4.1, 0, drop);
-        cut_trial(2, 1, ADDR_WEIGHT + 12'h1f0 + 12'(offset), $urandom, offset, 2.2, 0, drop);
+        cut_trial(2, 1, ADDR_WEIGHT + 12'h1f0 + 12'(offset), rand32(), offset, 2.2, 0, drop);
         cut_trial(2, 0, ADDR_SLOT_LEN, 0, offset + 1, 7.7, 0, drop);
       end
     end
@@ -1252,9 +1453,7 @@ module rxw_tb;
       reg_reset(90.0);
     join_none
     #20.0;
-    ack_strict = 0;
-    csr_rd(ADDR_NPRB, data);
-    ack_strict = 1;
+    csr_rd(ADDR_NPRB, data, 1);
     while (programs_running > 0) @(posedge core_clk);
     wait_quiet();
     check_map();
@@ -1274,9 +1473,7 @@ module rxw_tb;
     logic [31:0] data;
     while (core_rst_n) @(posedge reg_clk);
     repeat (2) @(posedge reg_clk);
-    ack_strict = 0;
-    csr_rd(addr, data);
-    ack_strict = 1;
+    csr_rd(addr, data, 1);
   endtask
 
   task automatic test_core_reset();
@@ -1417,6 +1614,41 @@ module rxw_tb;
     for (int i = 0; i < 3; i++) void'(custom_symbol(5, 2, 1, full_length(1)));
     wait_issued(ids[4]);
     wait_quiet();
+
+    // two streams ready for the same free phase while a third holds one:
+    // v shifts its sample phase after h stops sending, so that its window
+    // ends one cycle before u's and its start meets h's phase
+    feed_setup(FEED_EAGER, 0, 0);
+    for (int l = 0; l < 2; l++) begin
+      int     h, u, v, id;
+      longint base, h_end;
+      u = 3 * l + l;
+      v = 3 * l + l + 1;
+      h = 3 * l + (l + 2) % 3;
+      set_ramp(h, 4);
+      set_ramp(u, 1);
+      set_ramp(v, 1);
+    end
+    for (int l = 0; l < 2; l++) begin
+      int     h, u, v, id;
+      longint base, h_end, t;
+      u = 3 * l + l;
+      v = 3 * l + l + 1;
+      h = 3 * l + (l + 2) % 3;
+      base = cycle + 300 + 40 * l;
+      h_end = base + 3 * window_end(0, 4);
+      t = h_end - 12214;
+      id = custom_symbol(h, 4, 0, full_length(0));
+      sym_at[id] = base;
+      id = custom_symbol(v, 1, 0, full_length(0));
+      sym_at[id] = t;
+      sym_hiccup[id] = 4073;
+      id = custom_symbol(u, 1, 0, full_length(0));
+      sym_at[id] = t + 2;
+    end
+    wait_quiet();
+    if (phase_ties < 2) fail($sformatf("bench: the equal-readiness case gave %0d ties", phase_ties));
+    wait_quiet();
     void'(inject_return(1, 1, 10));
     void'(inject_return(0, 2, 10));
     wait_quiet();
@@ -1429,6 +1661,7 @@ module rxw_tb;
   // ------------------------------------------------------------------
 
   string test_name;
+  int    seed;
 
   task automatic watchdog(input longint limit);
     while (cycle < limit) @(posedge core_clk);
@@ -1439,7 +1672,7 @@ module rxw_tb;
 
   function automatic longint run_limit(input string name);
     case (name)
-      "detector":  return 900000;
+      "detector":  return 1400000;
       "compensator": return 500000;
       "registers": return 800000;
       "reset_min": return 500000;
@@ -1447,9 +1680,27 @@ module rxw_tb;
     endcase
   endfunction
 
+  // Every run is a process of its own. Apart, the runs become separate
+  // functions of the compiled model, which keeps its build short.
+  event run_start;
+  bit   run_over = 0;
+
+  initial begin @(run_start); if (test_name == "workload")    begin test_workload();    run_over = 1; end end
+  initial begin @(run_start); if (test_name == "ramps")       begin test_ramps();       run_over = 1; end end
+  initial begin @(run_start); if (test_name == "compensator") begin test_compensator(); run_over = 1; end end
+  initial begin @(run_start); if (test_name == "detector")    begin test_detector();    run_over = 1; end end
+  initial begin @(run_start); if (test_name == "registers")   begin test_registers();   run_over = 1; end end
+  initial begin @(run_start); if (test_name == "core_reset")  begin test_core_reset();  run_over = 1; end end
+  initial begin @(run_start); if (test_name == "reg_reset")   begin test_reg_reset();   run_over = 1; end end
+  initial begin @(run_start); if (test_name == "reset_min")   begin test_reset_min();   run_over = 1; end end
+  initial begin @(run_start); if (test_name == "protocol")    begin test_protocol();    run_over = 1; end end
+
   initial begin
+    map_init();
+    sb_init();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     trace = $test$plusargs("trace");
+    if ($value$plusargs("seed=%d", seed)) rng_seed(seed);
     read_cases();
     model_check();
     fork
@@ -1457,16 +1708,11 @@ module rxw_tb;
     join_none
     power_up();
     case (test_name)
-      "workload":    test_workload();
-      "ramps":       test_ramps();
-      "compensator": test_compensator();
-      "detector":    test_detector();
-      "registers":   test_registers();
-      "core_reset":  test_core_reset();
-      "reg_reset":   test_reg_reset();
-      "reset_min":   test_reset_min();
-      "protocol":    test_protocol();
-      default:       fail($sformatf("unknown run %s", test_name));
+      "workload", "ramps", "compensator", "detector", "registers", "core_reset", "reg_reset", "reset_min", "protocol": begin
+        -> run_start;
+        while (!run_over) @(posedge core_clk);
+      end
+      default: fail($sformatf("unknown run %s", test_name));
     endcase
     wait_quiet(200);
     sb_final();
@@ -1474,6 +1720,8 @@ module rxw_tb;
     $display("run %s: %0d cycles, %0d and %0d symbols issued, %0d and %0d returned, %0d slot decisions, %0d core resets",
              test_name, cycle, issued_count[0], issued_count[1], returned_count[0], returned_count[1], slot_decisions,
              core_resets);
+    $display("issue: ready latency %0d and %0d cycles, %0d starts waited for a free phase, %0d behind a lower tag, worst start latency %0d",
+             ready_latency[0], ready_latency[1], phase_waits, phase_ties, max_latency);
     $display("register reads: %0d checked, %0d with open content; ce tails in own slots %0d, other streams' slots %0d, free cycles %0d",
              reads_checked, reads_open, tails_own, tails_other, tails_free);
     if (errors > 0) $display("BENCH FAIL %0d errors", errors);

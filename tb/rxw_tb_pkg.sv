@@ -205,25 +205,31 @@ package rxw_tb_pkg;
   // ------------------------------------------------------------------
   // Register map
   // ------------------------------------------------------------------
+  // The map is decoded once into tables by address. Lookups are then
+  // cheap wherever the bench needs them.
 
-  function automatic int register_kind(input logic [11:0] addr);
-    if (addr == ADDR_ID)                                return KIND_CONST;
-    if (addr == ADDR_NPRB)                              return KIND_NPRB;
-    if (addr == ADDR_SLOT_LEN)                          return KIND_SLOT_LEN;
-    if (addr == ADDR_MARGIN)                            return KIND_PLAIN;
-    if (addr >= ADDR_THRESH && addr < ADDR_THRESH + 4)  return KIND_PLAIN;
+  int          map_kind  [4096];
+  logic [31:0] map_reset [4096];
+  logic [31:0] map_mask  [4096];
+
+  function automatic int decode_kind(input logic [11:0] addr);
+    if (addr == ADDR_ID)                                     return KIND_CONST;
+    if (addr == ADDR_NPRB)                                   return KIND_NPRB;
+    if (addr == ADDR_SLOT_LEN)                               return KIND_SLOT_LEN;
+    if (addr == ADDR_MARGIN)                                 return KIND_PLAIN;
+    if (addr >= ADDR_THRESH && addr < ADDR_THRESH + 4)       return KIND_PLAIN;
     if (addr >= ADDR_RAMP_CFG && addr < ADDR_RAMP_CFG + 6)   return KIND_RAMP_CFG;
     if (addr >= ADDR_RAMP_STAT && addr < ADDR_RAMP_STAT + 6) return KIND_STATUS;
-    if (addr >= ADDR_DROPS && addr < ADDR_DROPS + 2)    return KIND_STATUS;
-    if (addr >= ADDR_COEF && addr < ADDR_COEF + 25)     return KIND_PLAIN;
-    if (addr >= ADDR_WEIGHT && addr < ADDR_WEIGHT2)     return KIND_WEIGHT;
-    if (addr >= ADDR_WEIGHT2 && addr < 12'h700)         return KIND_WRITE_ONLY;
-    if (addr >= ADDR_DETECT)                            return KIND_DETECT;
+    if (addr >= ADDR_DROPS && addr < ADDR_DROPS + 2)         return KIND_STATUS;
+    if (addr >= ADDR_COEF && addr < ADDR_COEF + 25)          return KIND_PLAIN;
+    if (addr >= ADDR_WEIGHT && addr < ADDR_WEIGHT2)          return KIND_WEIGHT;
+    if (addr >= ADDR_WEIGHT2 && addr < 12'h700)              return KIND_WRITE_ONLY;
+    if (addr >= ADDR_DETECT)                                 return KIND_DETECT;
     return KIND_UNUSED;
   endfunction
 
-  function automatic logic [31:0] register_reset(input logic [11:0] addr);
-    case (register_kind(addr))
+  function automatic logic [31:0] decode_reset(input logic [11:0] addr);
+    case (decode_kind(addr))
       KIND_CONST:    return BLOCK_ID;
       KIND_NPRB:     return 264;
       KIND_SLOT_LEN: return 14;
@@ -239,8 +245,8 @@ package rxw_tb_pkg;
     endcase
   endfunction
 
-  function automatic logic [31:0] register_mask(input logic [11:0] addr);
-    case (register_kind(addr))
+  function automatic logic [31:0] decode_mask(input logic [11:0] addr);
+    case (decode_kind(addr))
       KIND_CONST, KIND_WEIGHT, KIND_DETECT: return 32'hFFFF_FFFF;
       KIND_NPRB:     return 32'h1FF;
       KIND_SLOT_LEN: return 32'h3F;
@@ -255,10 +261,30 @@ package rxw_tb_pkg;
     endcase
   endfunction
 
+  function automatic void map_init();
+    for (int a = 0; a < 4096; a++) begin
+      map_kind[a]  = decode_kind(12'(a));
+      map_reset[a] = decode_reset(12'(a));
+      map_mask[a]  = decode_mask(12'(a));
+    end
+  endfunction
+
+  function automatic int register_kind(input logic [11:0] addr);
+    return map_kind[addr];
+  endfunction
+
+  function automatic logic [31:0] register_reset(input logic [11:0] addr);
+    return map_reset[addr];
+  endfunction
+
+  function automatic logic [31:0] register_mask(input logic [11:0] addr);
+    return map_mask[addr];
+  endfunction
+
   function automatic logic [31:0] stored_value(input logic [11:0] addr, input logic [31:0] wdata);
     logic [31:0] field;
-    field = wdata & register_mask(addr);
-    case (register_kind(addr))
+    field = wdata & map_mask[addr];
+    case (map_kind[addr])
       KIND_NPRB:     return (field < 1) ? 1 : (field > 264) ? 264 : field;
       KIND_SLOT_LEN: return (field < 1) ? 1 : (field > 32) ? 32 : field;
       KIND_RAMP_CFG: return {28'd0, field[3], (field[2:0] > 4) ? 3'd4 : field[2:0]};

@@ -47,13 +47,38 @@ package rxw_tb_sb_pkg;
   endfunction
 
   // ------------------------------------------------------------------
+  // Random numbers
+  // ------------------------------------------------------------------
+  // The bench keeps its own generator, so both simulators draw the same
+  // stimulus for a given +seed.
+
+  logic [63:0] rng_state = 64'h9e37_79b9_7f4a_7c15;
+
+  function automatic void rng_seed(input int seed);
+    rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'hbf58_476d_1ce4_e5b9);
+    if (rng_state == 0) rng_state = 1;
+  endfunction
+
+  function automatic logic [31:0] rand32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 7;
+    rng_state ^= rng_state << 17;
+    return rng_state[63:32];
+  endfunction
+
+  function automatic int rand_range(input int low, input int high);
+    return low + int'(rand32() % (high - low + 1));
+  endfunction
+
+  // ------------------------------------------------------------------
   // Core reset tracking
   // ------------------------------------------------------------------
   // Edges are numbered by cycle. core_fall is the first edge after the
-  // pin fell, core_rise the first edge after it rose.
+  // pin fell, core_rise the first edge after it rose. The pin is low from
+  // time 0, so the power-up reset falls before edge 1.
 
   bit     core_low  = 1;
-  longint core_fall = 0;
+  longint core_fall = 1;
   longint core_rise = -1;
   bit     core_seen_reset;
   bit     start_hold;
@@ -65,7 +90,11 @@ package rxw_tb_sb_pkg;
     return 1;
   endfunction
 
-  // outputs may still follow the state before the reset
+  // Outputs are not judged until a falling reset has acted. The internal
+  // reset starts at most 3 cycles after the pin falls, a register takes
+  // it at the next edge, and the bench sees that at the edge after. Up
+  // to core_fall + 4 the outputs may still show the state before the
+  // reset, or at power-up the random state of a netlist.
   function automatic bit loose();
     return core_low && cycle <= core_fall + 4;
   endfunction
@@ -239,6 +268,8 @@ package rxw_tb_sb_pkg;
   logic [31:0] sym_fr_key   [NSYM];
   int          sym_length   [NSYM];
   int          sym_gap      [NSYM];
+  longint      sym_at       [NSYM];
+  int          sym_hiccup   [NSYM];
   int          sym_pre      [NSYM];
   int          sym_extra    [NSYM];
   int          sym_ret_extra[NSYM];
@@ -267,6 +298,8 @@ package rxw_tb_sb_pkg;
     sym_fr_key[id] = symbol_key(32'hf00d, 3 * lane + tag, sym_count);
     sym_length[id] = 0;
     sym_gap[id] = 0;
+    sym_at[id] = -1;
+    sym_hiccup[id] = -1;
     sym_pre[id] = 0;
     sym_extra[id] = 0;
     sym_ret_extra[id] = 0;
@@ -301,6 +334,7 @@ package rxw_tb_sb_pkg;
 
   localparam int FEED_STRICT = 0;
   localparam int FEED_RANDOM = 1;
+  localparam int FEED_EAGER  = 2;
   int     fd_sym   [6];
   int     fd_stage [6];
   int     fd_pos   [6];
@@ -324,8 +358,10 @@ package rxw_tb_sb_pkg;
     if (fd_sym[s] < 0) begin
       if (q_size(Q_FE + s) == 0) return 0;
       id = q_front(Q_FE + s);
+      if (sym_at[id] >= 0) return next >= sym_at[id] && !starts_held();
       return sym_gap[id] == 0 && sym_pre[id] == 0 ? !starts_held() : 1;
     end
+    if (fd_stage[s] == 2 && fd_pos[s] == sym_hiccup[fd_sym[s]] && next - fd_last[s] < 4) return 0;
     if (fd_stage[s] == 0) return next >= fd_wait[s] && (sym_pre[fd_sym[s]] > 0 || !starts_held());
     if (fd_stage[s] == 2 && fd_pos[s] == 0) return !starts_held();
     return 1;
@@ -338,10 +374,10 @@ package rxw_tb_sb_pkg;
     int     ready [3];
     next = cycle + 1;
     valid = 0;
-    tag = 2'($urandom_range(0, 3));
-    start = $urandom_range(0, 1);
-    long_flag = $urandom_range(0, 1);
-    data = $urandom;
+    tag = 2'(rand_range(0, 3));
+    start = rand_range(0, 1);
+    long_flag = rand_range(0, 1);
+    data = rand32();
     src = -1;
     pos = -1;
 
@@ -354,8 +390,10 @@ package rxw_tb_sb_pkg;
     end
     if (feed_mode[lane] == FEED_STRICT) begin
       if (ready[next % 3]) pick = int'(next % 3);
-    end else if (count > 0 && $urandom_range(0, 99) >= feed_idle_pct[lane]) begin
-      pick = $urandom_range(0, count - 1);
+    end else if (feed_mode[lane] == FEED_EAGER) begin
+      for (int t = 2; t >= 0; t--) if (ready[t]) pick = t;
+    end else if (count > 0 && rand_range(0, 99) >= feed_idle_pct[lane]) begin
+      pick = rand_range(0, count - 1);
       for (int t = 0; t < 3; t++) begin
         if (ready[t]) begin
           if (pick == 0) begin
@@ -367,7 +405,7 @@ package rxw_tb_sb_pkg;
       end
     end
     if (pick < 0) begin
-      if (feed_tag3_pct[lane] > 0 && $urandom_range(0, 99) < feed_tag3_pct[lane]) begin
+      if (feed_tag3_pct[lane] > 0 && rand_range(0, 99) < feed_tag3_pct[lane]) begin
         valid = 1;
         tag = 3;
       end
@@ -525,6 +563,8 @@ package rxw_tb_sb_pkg;
   longint      iss_c0  [6];
   int          ready_latency [2];
   int          latency_spread;
+  int          phase_waits;
+  int          phase_ties;
   logic [15:0] busy_hist [2];
   int          start_hist [2][16];
   int          max_latency;
@@ -630,6 +670,7 @@ package rxw_tb_sb_pkg;
         latency_spread++;
         ready_latency[lane] = latency;
       end else begin
+        if (latency > ready_latency[lane]) phase_waits++;
         for (x = e + ready_latency[lane]; x < cycle; x++) begin
           if (cycle - 1 - x > 15) continue;
           if (!busy_hist[lane][cycle - 1 - x])
@@ -638,6 +679,8 @@ package rxw_tb_sb_pkg;
           else if (start_hist[lane][cycle - 1 - x] > int'(tag))
             fail($sformatf("lane %0d: stream %0d started at %0d ahead of ready stream %0d",
                            lane, start_hist[lane][cycle - 1 - x], x, tag));
+          else if (start_hist[lane][cycle - 1 - x] >= 0)
+            phase_ties++;
         end
       end
     end
@@ -691,7 +734,7 @@ package rxw_tb_sb_pkg;
       if (!start || tag == 3) begin
         if (!lax) fail($sformatf("fi lane %0d: unexpected sample of stream %0d (start %0d)", lane, tag, start));
       end else begin
-        if (exponent !== 4'd0) fail($sformatf("fi_exp lane %0d is %0h", lane, exponent));
+        if (exponent !== 4'd0 && !lax) fail($sformatf("fi_exp lane %0d is %0h", lane, exponent));
         started = int'(tag);
         fi_start_check(lane, tag, data, lax);
       end
@@ -744,9 +787,9 @@ package rxw_tb_sb_pkg;
     bit     any;
     next = cycle + 1;
     valid = 0;
-    tag = 2'($urandom_range(0, 3));
-    start = $urandom_range(0, 1);
-    data = $urandom;
+    tag = 2'(rand_range(0, 3));
+    start = rand_range(0, 1);
+    data = rand32();
     src = -1;
     k = -1;
 
@@ -759,12 +802,12 @@ package rxw_tb_sb_pkg;
     if (!any && return_junk[lane] > 0) begin
       return_junk[lane]--;
       valid = 1;
-      tag = 2'($urandom_range(0, 2));
+      tag = 2'(rand_range(0, 2));
       start = 0;
       return;
     end
-    if (!any || $urandom_range(0, 99) < return_idle_pct[lane]) begin
-      if (return_tag3_pct[lane] > 0 && $urandom_range(0, 99) < return_tag3_pct[lane]) begin
+    if (!any || rand_range(0, 99) < return_idle_pct[lane]) begin
+      if (return_tag3_pct[lane] > 0 && rand_range(0, 99) < return_tag3_pct[lane]) begin
         valid = 1;
         tag = 3;
       end
@@ -884,6 +927,8 @@ package rxw_tb_sb_pkg;
       end
       rt_ctx[s] = c;
       rt_k[s] = 0;
+      if (trace) $display("trace %0d: lane %0d stream %0d returns symbol %0d, K %0d%s", cycle, lane, tag, src, ctx_K[c],
+                          entry < 0 ? ", dropped" : "");
     end
 
     if (rt_ctx[s] < 0) return;
@@ -969,6 +1014,7 @@ package rxw_tb_sb_pkg;
   int          det_decisions [6];
   bit          det_unsure  [6];
   bit          det_known   [6][MAX_NPRB];
+  longint      det_since   [6][MAX_NPRB];
   logic [31:0] snap_val    [6][NSNAP][MAX_NPRB];
   longint      snap_lo     [6][NSNAP];
   longint      snap_hi     [6][NSNAP];
@@ -1026,6 +1072,7 @@ package rxw_tb_sb_pkg;
       sum += q;
       if (det_count[s] == 0) det_acc[s][p] = q;
       else det_acc[s][p] = det_acc[s][p] + q > 64'hFFFF_FFFF ? 64'hFFFF_FFFF : det_acc[s][p] + q;
+      if (!det_known[s][p] && !det_unsure[s]) det_since[s][p] = cycle + DECISION_BOUND;
       det_known[s][p] = !det_unsure[s];
     end
     det_total[s] = det_count[s] == 0 ? sum : det_total[s] + sum;
@@ -1120,6 +1167,8 @@ package rxw_tb_sb_pkg;
         if (own < 0) tails_free++;
         else if (s == 3 * lane + own) tails_own++;
         else tails_other++;
+        if (trace) $display("trace %0d: lane %0d stream %0d tail y[%0d] in the slot of %s", cycle, lane, s % 3, k,
+                            own < 0 ? "a free cycle" : $sformatf("stream %0d", own));
       end
     end
     if (c < 0) begin
@@ -1239,14 +1288,15 @@ package rxw_tb_sb_pkg;
         tag = word / DETECT_WORDS;
         p = 4 * (word % DETECT_WORDS) + addr[1:0];
         s = 3 * lane + tag;
-        if (!det_known[s][p]) begin
+        // a read that may precede the first write of the word is open
+        if (!det_known[s][p] || a < det_since[s][p]) begin
           reads_open++;
           return 0;
         end
         reads_checked++;
         if (!detect_possible(s, p, data, a, b))
-          fail($sformatf("DETECT lane %0d stream %0d PRB %0d reads %08x, expected %08x", lane, tag, p, data,
-                         snap_val[s][snap_n[s] - 1][p]));
+          fail($sformatf("DETECT lane %0d stream %0d PRB %0d read in cycles %0d-%0d%s: %08x, expected %08x", lane, tag,
+                         p, a, b, later ? " during its return" : "", data, snap_val[s][snap_n[s] - 1][p]));
         return 1;
       end
       default: want = 0;
@@ -1318,6 +1368,7 @@ package rxw_tb_sb_pkg;
       fe_first[l] = -1;
       fr_last[l] = 2;
       fft_latency[l] = 20;
+      busy_hist[l] = 0;
       for (int i = 0; i < 16; i++) start_hist[l][i] = -1;
     end
     datapath_flush();
