@@ -84,7 +84,6 @@ module rxw_compensator (
     // Ramp record, four entries per stream
     // ================================================================
 
-    reg  [47:0] record_data;
     reg  [5:0]  record_write;
     reg  [5:0]  record_read;
     reg  [8:0]  record_fill;
@@ -108,7 +107,13 @@ module rxw_compensator (
             assign pop[t]         = start_hit[t] & ~empty[t];
             assign push_record[t] = record_push & (record_stream == t);
             assign push_taken[t]  = push_record[t] & ((record_fill[3*t+2:3*t] != 3'd4) | pop[t]);
-            assign head[4*t+3:4*t] = record_data[16*t + 4*record_read[2*t+1:2*t] +: 4];
+
+            // Each stream's entries are its own register, written at a
+            // constant slice, since a vector written by several processes
+            // at a variable slice has several drivers.
+            reg  [15:0] entries;
+
+            assign head[4*t+3:4*t] = entries[4*record_read[2*t+1:2*t] +: 4];
 
             always @(posedge clk) begin
                 if (!rst_n) begin
@@ -132,7 +137,12 @@ module rxw_compensator (
 
             always @(posedge clk) begin
                 if (push_taken[t]) begin
-                    record_data[16*t + 4*record_write[2*t+1:2*t] +: 4] <= {record_code_clamped, record_long};
+                    case (record_write[2*t+1:2*t])
+                        2'd0:    entries[3:0]   <= {record_code_clamped, record_long};
+                        2'd1:    entries[7:4]   <= {record_code_clamped, record_long};
+                        2'd2:    entries[11:8]  <= {record_code_clamped, record_long};
+                        default: entries[15:12] <= {record_code_clamped, record_long};
+                    endcase
                 end
             end
         end

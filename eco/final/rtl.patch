@@ -1,6 +1,6 @@
 diff -ru a/rtl/rxw.v b/rtl/rxw.v
---- a/rtl/rxw.v	2026-12-25 18:48:08.773671563 +0000
-+++ b/rtl/rxw.v	2026-12-26 03:37:26.125425070 +0000
+--- a/rtl/rxw.v
++++ b/rtl/rxw.v
 @@ -73,13 +73,12 @@
          .rst_n     (reg_reset_n)
      );
@@ -26,8 +26,8 @@ diff -ru a/rtl/rxw.v b/rtl/rxw.v
                  .fr_q           (fr_q[16*lane+15:16*lane]),
                  .record_push    (record_push),
 diff -ru a/rtl/rxw_compensator.v b/rtl/rxw_compensator.v
---- a/rtl/rxw_compensator.v	2026-12-25 19:21:12.604046681 +0000
-+++ b/rtl/rxw_compensator.v	2026-12-26 03:43:21.944928815 +0000
+--- a/rtl/rxw_compensator.v
++++ b/rtl/rxw_compensator.v
 @@ -10,6 +10,7 @@
      input  wire         fr_valid,
      input  wire [1:0]   fr_stream,
@@ -79,7 +79,7 @@ diff -ru a/rtl/rxw_compensator.v b/rtl/rxw_compensator.v
      end
  
      // ================================================================
-@@ -173,6 +190,8 @@
+@@ -183,6 +200,8 @@
      reg  [11:0] position;
      reg  [2:0]  symbol_long;
      reg  [26:0] symbol_nprb;
@@ -88,7 +88,7 @@ diff -ru a/rtl/rxw_compensator.v b/rtl/rxw_compensator.v
      reg  [5:0]  tail_left;
      reg  [5:0]  tail_shift;
  
-@@ -261,8 +280,17 @@
+@@ -271,8 +290,17 @@
  
              always @(posedge clk) begin
                  if (pop[t]) begin
@@ -108,7 +108,7 @@ diff -ru a/rtl/rxw_compensator.v b/rtl/rxw_compensator.v
                  end
              end
          end
-@@ -614,13 +642,23 @@
+@@ -624,13 +652,23 @@
      // Slot pipeline beside the datapath
      // ================================================================
  
@@ -138,7 +138,7 @@ diff -ru a/rtl/rxw_compensator.v b/rtl/rxw_compensator.v
  
      always @(posedge clk) begin
          if (!rst_n) begin
-@@ -644,16 +682,14 @@
+@@ -654,16 +692,14 @@
      end
  
      // ================================================================
@@ -160,7 +160,7 @@ diff -ru a/rtl/rxw_compensator.v b/rtl/rxw_compensator.v
  
      always @(posedge clk) begin
          if (!rst_n) begin
-@@ -674,8 +710,8 @@
+@@ -684,8 +720,8 @@
              ce_last   <= result_tag[10];
              ce_long   <= result_tag[9];
              ce_nprb   <= result_tag[8:0];
@@ -172,8 +172,8 @@ diff -ru a/rtl/rxw_compensator.v b/rtl/rxw_compensator.v
      end
  
 diff -ru a/rtl/rxw_forward.v b/rtl/rxw_forward.v
---- a/rtl/rxw_forward.v	2026-12-25 18:45:42.846138532 +0000
-+++ b/rtl/rxw_forward.v	2026-12-26 03:37:16.098427736 +0000
+--- a/rtl/rxw_forward.v
++++ b/rtl/rxw_forward.v
 @@ -51,6 +51,7 @@
      wire [32:0]   symbol_base;
      wire [8:0]    symbol_code;
@@ -201,8 +201,8 @@ diff -ru a/rtl/rxw_forward.v b/rtl/rxw_forward.v
          .prefetch_code       (prefetch_code),
          .prefetch_long       (prefetch_long),
 diff -ru a/rtl/rxw_ingress.v b/rtl/rxw_ingress.v
---- a/rtl/rxw_ingress.v	2026-12-25 18:57:24.298514446 +0000
-+++ b/rtl/rxw_ingress.v	2026-12-26 03:52:19.344465448 +0000
+--- a/rtl/rxw_ingress.v
++++ b/rtl/rxw_ingress.v
 @@ -26,7 +26,8 @@
      output reg  [2:0]   window_end,
      output wire [32:0]  symbol_base,
@@ -287,8 +287,8 @@ diff -ru a/rtl/rxw_ingress.v b/rtl/rxw_ingress.v
          end
      endgenerate
 diff -ru a/rtl/rxw_window.v b/rtl/rxw_window.v
---- a/rtl/rxw_window.v	2026-12-25 18:57:26.712107846 +0000
-+++ b/rtl/rxw_window.v	2026-12-26 03:37:16.098204428 +0000
+--- a/rtl/rxw_window.v
++++ b/rtl/rxw_window.v
 @@ -9,6 +9,7 @@
  
      input  wire [2:0]   symbol_start,
@@ -306,8 +306,8 @@ diff -ru a/rtl/rxw_window.v b/rtl/rxw_window.v
                  .prefetch_code     (prefetch_code[3*t+2:3*t]),
                  .prefetch_long     (prefetch_long[t]),
 diff -ru a/rtl/rxw_window_stream.v b/rtl/rxw_window_stream.v
---- a/rtl/rxw_window_stream.v	2026-12-25 18:57:26.716361127 +0000
-+++ b/rtl/rxw_window_stream.v	2026-12-26 03:37:19.729612076 +0000
+--- a/rtl/rxw_window_stream.v
++++ b/rtl/rxw_window_stream.v
 @@ -9,6 +9,9 @@
  
      input  wire         symbol_start,
