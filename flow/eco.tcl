@@ -71,7 +71,32 @@ source flow/fill.tcl
 check_placement -verbose
 
 # --------------------------------------------------------------------
-# Figures after the round
+# Second round, where rerouting left a miss
+# --------------------------------------------------------------------
+
+# The hold buffers' new wires can leave an endpoint a fraction of a
+# picosecond short. One more round repairs it on the rerouted wires.
+annotate $out/round.spef
+file delete $out/round.spef
+if {[worst_slack -min] < 0 || [worst_slack -max] < 0} {
+    puts "eco: second round from setup [worst_slack -max], hold [worst_slack -min]"
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
+        -output_drc           $out/drc.rpt
+    source flow/fill.tcl
+    check_placement -verbose
+}
+
+# --------------------------------------------------------------------
+# Figures after the repair
 # --------------------------------------------------------------------
 
 set buffers_after 0
