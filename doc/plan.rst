@@ -213,6 +213,28 @@ the chip grid, which is drawn over the block at the chip's pitch. Static drop
 must stay within 3% per rail. Sign-off adds 1.5 mW per 256x128 and 0.5 mW per
 256x32 to the power that the macro Liberty gives, 49 mW in all.
 
+6.4 RTL freeze and frozen outline
+---------------------------------
+
+The RTL is frozen at commit c8dd8a6, the last that changes ``rtl/``. Its
+netlist has 83,892 cells, of which 18,780 are registers, and 12,824 um2 of
+standard cells before scan. It starts at 53.9% by the target reading
+(standard cells over the core less the macros) and at 84.2% by the other
+(standard cells and macros over the core). The frozen outline is given in
+the table below.
+
+==========  ======================  ============
+Item        Size                    Area
+==========  ======================  ============
+core        300.348 x 231.120 um    69,416 um2
+die         302.508 x 233.280 um    70,569 um2
+==========  ======================  ============
+
+The layout settings fix the core at this size, so that a later netlist is
+placed in it rather than sized from its own area, and pins, macros and grid
+follow from the outline. A draft of the final revision starts at 55.0% in it
+and routes there with positive sign-off slack (run ``final_draft_route``).
+
 7 Timing budgets
 ================
 

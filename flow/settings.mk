@@ -13,13 +13,14 @@ export FLOW_CPUS           ?= 0-7
 # Floorplan
 # --------------------------------------------------------------------
 
-# 54% of the core less the macros holds the synthesized cells; a frozen
-# outline is given as CORE_SIZE (width height, um) and then wins.
+# 54% of the core less the macros holds the synthesized cells. The
+# outline is frozen at RTL freeze as CORE_SIZE (width height, um), which
+# wins over the utilization.
 export UTILIZATION_READING ?= cells
 export UTILIZATION         ?= 54
 export ASPECT              ?= 1.3
 export CORE_MARGIN         ?= 1.08
-export CORE_SIZE           ?=
+export CORE_SIZE           ?= 300.348 231.120
 export ARRANGEMENT         ?= edge_rows
 export EAST_COLUMN_WIDTH   ?= 55
 export PIN_KEEPOUT         ?= 2.0
