@@ -182,10 +182,10 @@ signoff: $(BUILD)/finish/rxw.gds
 	signoff run signoff/rxw.toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
-# The bench has a folder of its own, so that it can run beside the flow
-# and the other sign-off checks.
+# The bench, its coverage and its mutants have a folder of their own, so
+# that they can run beside the flow and the other sign-off checks.
 test:
-	signoff run signoff/rxw.toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/rxw.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 clean:
 	rm -rf $(BUILD)
