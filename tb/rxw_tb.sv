@@ -946,6 +946,17 @@ module rxw_tb;
     run_programs();
     wait_quiet();
 
+    // random taps on every ramp code, long and short symbols
+    load_coef(COEF_RANDOM);
+    csr_wr(ADDR_NPRB, 24);
+    return_setup(20, 0, 0);
+    prog_clear();
+    for (int s = 0; s < 6; s++) begin
+      for (int i = 0; i < 2; i++) prog_add(s, (s + 2 * i) % 5, i, i ? FR_HALF : FR_SMALL);
+    end
+    run_programs();
+    wait_quiet();
+
     // unit taps at full scale, one subcarrier block and a full band
     load_coef(COEF_IDENTITY);
     csr_wr(ADDR_NPRB, 1);
