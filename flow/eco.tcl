@@ -38,6 +38,49 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded >
 file delete $out/before.spef
 
 # --------------------------------------------------------------------
+# Drivers of slow clock-tree pins
+# --------------------------------------------------------------------
+
+# A gated clock's root buffer drives up to 20 leaf buffers, whose inputs
+# then see up to 62 ps of slew at the slow corner. Each driver whose
+# tree loads see more than 55 ps takes the next larger buffer, which
+# moves every sink of its net alike.
+set larger_buffer {
+    BUFx8_ASAP7_75t_L   BUFx12_ASAP7_75t_L
+    BUFx12_ASAP7_75t_L  BUFx16f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}
+set resized 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set worst  0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        if {![regexp {^(BUF|ICG|CKINV|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            continue
+        }
+        set pin   [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$driver eq "" || $worst <= 55.0} {
+        continue
+    }
+    set master [[$driver getMaster] getName]
+    if {[dict exists $larger_buffer $master]} {
+        $driver swapMaster [[ord::get_db] findMaster [dict get $larger_buffer $master]]
+        puts [format "eco: %s from %s for %.1f ps at its tree loads" [$driver getName] $master $worst]
+        incr resized
+    }
+}
+puts "eco: $resized clock drivers resized"
+
+# --------------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------------
 

@@ -108,8 +108,8 @@ nets were repaired, and sign-off then gave::
     PASS  slack        42 of 42 items passed, 328 s
     figures: period_ns=0.67817 setup_slack_ns=0.013895 hold_slack_ns=0.006593
 
-4 Open
-======
+4 Buffers for the far clock gates
+=================================
 
 The ten tree pins still over the limit at the slow corner (at most
 57 ps at the typical one) are clock-gate inputs of the ring macros and
@@ -132,6 +132,31 @@ hold buffers                3,619         9,823
 router violations           0             0
 ==========================  ============  ===============
 
-The pins stand in signoff/pending under clock-report with the figures of
-run pocket_bufx8. Sign-off judges the register clock pins at the typical
-corner, and they pass.
+5 Fix of the tree pins
+======================
+
+After the RTL freeze the rebuilt layout (run signoff_frozen) had 23
+tree pins over the limit at the slow corner, worst 62.1 ps, at the
+inputs of leaf buffers of two window engines' gated clocks. Each of
+those gated clocks has one root buffer (BUFx12) that drives about 20
+leaf buffers over 30 um, so the driver's strength, not the wire, sets
+the slew. The repair stage now reads the extracted slew at every clock
+net's tree loads and gives each driver whose loads see more than 55 ps
+the next larger buffer. That moves every sink of the net alike. Three
+drivers were resized (run tree_drivers), with the figures given in the
+table below.
+
+==============================  ==============  ==============
+Item (slow corner)              signoff_frozen  tree_drivers
+==============================  ==============  ==============
+tree pins over 60 ps            23              0
+worst tree pin                  62.1 ps         57.3 ps
+worst register clock pin        40.1 ps         39.6 ps
+worst macro clock pin           37.9 ps         37.9 ps
+port-register spread            6.9 ps          11.8 ps
+register skew                   26.5 ps         34.6 ps
+hold buffers                    3,917           3,758
+setup WNS (flow)                +7.1 ps         +7.1 ps
+==============================  ==============  ==============
+
+The clock report passes at all three corners.
