@@ -19,5 +19,5 @@ pocket_bufx8,83892,cells,edge_rows,300.3x231.1,eco route (sign-off slack),13.9,0
 final_draft_place,86176,cells,edge_rows,300.3x231.1,placement (ideal clocks),30.4,0.0,-3.2,,,,,,,,final_draft_trial.rst
 final_draft_route,86176,cells,edge_rows,300.3x231.1,eco route (sign-off slack),7.3,0.0,0.2,0,0,,3680,,,,final_draft_trial.rst
 far_gate_buffers,83892,cells,edge_rows,300.3x231.1,eco route (flow timing),-7.4,-12.7,-5.5,0,0,,9823,,,,clock_slew.rst
-signoff_frozen,83892,cells,edge_rows,300.3x231.1,eco route (whole sign-off),5.5,0.0,3.3,0,0,68200,3917,89.5,99.9,1.69,clock_slew.rst
+signoff_frozen,83892,cells,edge_rows,300.3x231.1,eco route (whole sign-off),5.5,0.0,3.3,0,0,60971,3917,,99.9,1.69,clock_slew.rst
 tree_drivers,83892,cells,edge_rows,300.3x231.1,eco route (flow timing),7.1,0.0,8.3,0,0,,3758,,,,clock_slew.rst
