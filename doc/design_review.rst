@@ -79,7 +79,9 @@ their ``+test`` argument.
      - medium
      - Each macro clock is gated by its own access; the grid is sized against
        sign-off's power figure.
-     - sign-off power and drop on the first routed layout
+     - sign-off power and drop: 100.5 mW and 1.40% on the first routed
+       layout (run ``signoff_first``), 99.9 mW and 1.67% on the frozen one
+       (run ``signoff_final``)
    * - R9
      - The detector's decision cannot reach the symbol right after the slot.
      - medium

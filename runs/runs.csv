@@ -21,3 +21,4 @@ final_draft_route,86176,cells,edge_rows,300.3x231.1,eco route (sign-off slack),7
 far_gate_buffers,83892,cells,edge_rows,300.3x231.1,eco route (flow timing),-7.4,-12.7,-5.5,0,0,,9823,,,,clock_slew.rst
 signoff_frozen,83892,cells,edge_rows,300.3x231.1,eco route (whole sign-off),5.5,0.0,3.3,0,0,60971,3917,,99.9,1.69,clock_slew.rst
 tree_drivers,83892,cells,edge_rows,300.3x231.1,eco route (flow timing),7.1,0.0,8.3,0,0,,3758,,,,clock_slew.rst
+signoff_final,83892,cells,edge_rows,300.3x231.1,eco route (whole sign-off),6.0,0.0,2.3,0,0,60964,3758,,99.9,1.67,signoff_final.rst
