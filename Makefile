@@ -284,3 +284,35 @@ clock-report: $(BUILD)/finish/rxw.gds
 	    tail -20 $(CHECKS)/clock/case/late.log; echo "clock-report: the case failed for another reason"; status=1; \
 	fi; \
 	exit $$status
+
+# --------------------------------------------------------------------
+# Testbench in the simulator
+# --------------------------------------------------------------------
+
+# The sign-off command runs the bench in a two-state simulator; this runs
+# every bench run four-state in the project's simulator, three at a time.
+BENCH_TOP     := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_PERIOD  := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_RUNS    := $(shell python3 -c 'import json; print(" ".join(a.replace("+test=", "") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: bench-sim
+bench-sim:
+	mkdir -p $(CHECKS)/bench
+	python3 -c 'import glob, json; d = json.load(open("design.json")); print("\n".join(d["files"] + sorted(glob.glob("models/*.v")) + d["bench"]["files"]))' \
+	    > $(CHECKS)/bench/files.f
+	status=0; count=0; pids=""; \
+	for run in $(BENCH_RUNS); do \
+	    $(call simulate_bench,$(BENCH_TOP),$(CHECKS)/bench/files.f,+test=$$run +period_ns=$(BENCH_PERIOD),$(CHECKS)/bench/$$run.log) & pids="$$pids $$!"; \
+	    count=$$((count + 1)); \
+	    if [ $$((count % 3)) -eq 0 ]; then for pid in $$pids; do wait $$pid || status=1; done; pids=""; fi; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for run in $(BENCH_RUNS); do \
+	    log=$(CHECKS)/bench/$$run.log; \
+	    if grep -q 'BENCH FAIL' $$log || [ "$$($(call bench_last_line,$$log))" != "BENCH PASS" ]; then \
+	        echo "FAIL  $$run (see $$log)"; grep -m 5 'BENCH FAIL' $$log; status=1; \
+	    else \
+	        echo "PASS  $$run"; \
+	    fi; \
+	done; \
+	exit $$status

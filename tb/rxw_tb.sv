@@ -296,7 +296,11 @@ module rxw_tb;
     end while (csr_ack !== 1'b1 && n < 64);
     if (csr_ack !== 1'b1) fail($sformatf("register %03x: no csr_ack", addr));
     else if (n > 17 && !lax) fail($sformatf("register %03x: csr_ack after %0d reg_clk cycles", addr, n - 1));
-    if (!write && csr_ack === 1'b1 && $isunknown(csr_rdata)) fail($sformatf("csr_rdata unknown for address %03x", addr));
+    // memory windows hold arbitrary data until written, which a
+    // four-state model shows as unknown; their reads are judged below
+    if (!write && csr_ack === 1'b1 && $isunknown(csr_rdata) && register_kind(addr) != KIND_WEIGHT
+        && register_kind(addr) != KIND_DETECT)
+      fail($sformatf("csr_rdata unknown for address %03x", addr));
     rdata = csr_rdata;
     b = cycle;
     #1.0;
@@ -977,6 +981,10 @@ module rxw_tb;
     check_status();
   endtask
 
+  // register traffic beside a run
+  bit mem_stop;
+  int mem_ops;
+
   // ------------------------------------------------------------------
   // Run: detector
   // ------------------------------------------------------------------
@@ -1123,9 +1131,6 @@ module rxw_tb;
   // ------------------------------------------------------------------
   // Run: registers
   // ------------------------------------------------------------------
-
-  bit mem_stop;
-  int mem_ops;
 
   // weight and detector accesses that must not disturb the data path
   task automatic memory_traffic();

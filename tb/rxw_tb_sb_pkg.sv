@@ -1276,6 +1276,7 @@ package rxw_tb_sb_pkg;
           reads_open++;
           return 0;
         end
+        if ($isunknown(data)) fail($sformatf("csr_rdata unknown for written weight address %03x", addr));
         want = wmem[addr[8]][addr[7:0]];
       end
       KIND_DETECT: begin
@@ -1294,6 +1295,7 @@ package rxw_tb_sb_pkg;
           return 0;
         end
         reads_checked++;
+        if ($isunknown(data)) fail($sformatf("csr_rdata unknown for written DETECT address %03x", addr));
         if (!detect_possible(s, p, data, a, b))
           fail($sformatf("DETECT lane %0d stream %0d PRB %0d read in cycles %0d-%0d%s: %08x, expected %08x", lane, tag,
                          p, a, b, later ? " during its return" : "", data, snap_val[s][snap_n[s] - 1][p]));
