@@ -93,3 +93,8 @@ min    = 1.0
 [[goal]]
 figure = "bench_start_latency_cycles"   # last extension sample in to first windowed sample out
 max    = 12
+
+[[goal]]
+figure = "die_area_um2"                 # outline frozen with the RTL: die 302.508 x 233.280 um
+min    = 70569
+max    = 70570
