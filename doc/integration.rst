@@ -54,9 +54,24 @@ accumulating at the first long-prefix symbol that returns.
 4 Exponent fields
 =================
 
-``fi_exp`` and ``fr_exp`` are reserved for the per-symbol block scaling of the
-final revision. In this revision ``fi_exp`` is driven to 0 and ``fr_exp`` is
-not read.
+``fi_exp`` and ``fr_exp`` carry the per-symbol block exponent, 4 bits per
+lane, and are wired the same way for both revisions. The two databases share
+the outline and pins, so either revision drops into the same chip routing. In
+the base revision ``fi_exp`` is driven to 0 and ``fr_exp`` is not read.
+
+In the final revision every symbol leaves for the FFT shifted right by its
+exponent (0 to 5), which is given on ``fi_exp`` with every sample. The FFT must
+hand an exponent back on ``fr_exp`` with ``fr_start`` of each returned symbol,
+and the block scales the symbol's subcarriers by that power of two, with
+saturation, before they leave on ``ce``. To restore the scale at the antenna
+the FFT returns the exponent that it received, increased by any right shift of
+its own. The exponent rules and the reason for their reference point are given
+in the RXW Interface Specification (sections 4.5, 4.6 and 6.4).
+
+Software tells the revisions apart by the revision field of the ``ID``
+register (RXW Interface Specification, section 9.2). The final revision
+awaits the fixed-point review of the FFT's owner, and the base revision is the
+fallback.
 
 5 Test
 ======

@@ -28,6 +28,25 @@ All data ports, registers and memories are in the ``core_clk`` domain
 asynchronous to ``core_clk``. Every port is sampled or driven at the rising
 edge of its clock.
 
+The block is built in two revisions with the same ports, timing, register map
+and memories. The final revision adds per-symbol block scaling. It shifts each
+symbol right by a block exponent on its way to the FFT and scales the returned
+subcarriers back by the exponent that the FFT hands back. The base revision
+keeps both exponents at 0. Every rule of this specification applies to both
+revisions, and the table below lists the values in which they differ.
+
+=========================  ===============  ===================================
+Item                       Base revision    Final revision
+=========================  ===============  ===================================
+ID revision field (9.2)    1                2
+block exponent e (4.5)     0                0 to 5, from the symbol's peak
+return exponent e_r (6.4)  0                ``fr_exp`` at ``fr_start``, 0 to 15
+=========================  ===============  ===================================
+
+With both exponents at 0 the scaling of sections 4.5 and 6.4 leaves every
+sample unchanged, so the base revision issues the windowed samples of section
+4.1 and returns the filter outputs of section 6.2.
+
 2 Ports
 =======
 
@@ -48,12 +67,12 @@ fe_i, fe_q        in    32     core_clk   sample, 16-bit two's complement per la
 fi_valid          out   2      core_clk   a windowed sample is present
 fi_stream         out   4      core_clk   stream tag
 fi_start          out   2      core_clk   first windowed sample of a symbol
-fi_exp            out   8      core_clk   block exponent, 4 bits per lane, 0 in this revision
+fi_exp            out   8      core_clk   block exponent of the symbol, 4 bits per lane
 fi_i, fi_q        out   32     core_clk   windowed sample
 fr_valid          in    2      core_clk   a subcarrier is returned
 fr_stream         in    4      core_clk   stream tag
 fr_start          in    2      core_clk   first occupied subcarrier of a symbol
-fr_exp            in    8      core_clk   block exponent, not used in this revision
+fr_exp            in    8      core_clk   block exponent of the returned symbol, read with fr_start
 fr_i, fr_q        in    32     core_clk   subcarrier, 16-bit two's complement
 ce_valid          out   2      core_clk   a compensated subcarrier is present
 ce_stream         out   4      core_clk   stream tag
@@ -114,9 +133,10 @@ after ``E`` starts the next symbol normally.
 4.1 Windowed samples
 --------------------
 
-For a symbol with samples ``x[j]``, the block issues 4096 windowed samples
-``y[n]``, ``n`` = 0 to 4095. For ``n`` below ``W``, with ``xm = x[S+n]``,
-``xe = x[S+4096+n]`` and the rising weight ``a[n]`` of section 4.2:
+For a symbol with samples ``x[j]``, the block forms 4096 windowed samples
+``y[n]``, ``n`` = 0 to 4095, which leave scaled by the block exponent of
+section 4.5. For ``n`` below ``W``, with ``xm = x[S+n]``, ``xe = x[S+4096+n]``
+and the rising weight ``a[n]`` of section 4.2:
 
 .. code-block:: text
 
@@ -158,11 +178,11 @@ be programmed.
 ----------------
 
 Cycle 0 of a symbol is the cycle in which its sample ``E`` is accepted at the
-``fe`` ports. ``fi_start`` with ``y[0]`` of the symbol leaves at most 12 cycles
-later. Every later sample ``y[n]`` leaves exactly ``3n`` cycles after ``y[0]``,
-with ``fi_stream`` equal to the stream's tag. ``fi_exp`` is 0 in this revision.
-Outside these cycles ``fi_valid`` is 0 and the other ``fi`` outputs are not
-specified.
+``fe`` ports. ``fi_start`` with sample ``n`` = 0 of the symbol leaves at most
+12 cycles later. Every later sample ``n`` leaves exactly ``3n`` cycles after
+sample 0, with ``fi_stream`` equal to the stream's tag. ``fi_exp`` carries the
+block exponent of section 4.5 with every sample of the symbol. Outside these
+cycles ``fi_valid`` is 0 and the other ``fi`` outputs are not specified.
 
 The three streams of a lane share the lane's ``fi`` port. A stream that sends a
 symbol holds the phase of ``y[0]`` modulo 3 until its last sample ``y[4095]``.
@@ -182,6 +202,65 @@ are pushed onto a four-entry record of its stream. The record is read at the
 symbol's return (section 6.1). A push onto a full record is discarded and
 counted in the overflow field of ``DROPS`` (section 9). At most four symbols of
 a stream may be inside the FFT.
+
+4.5 Block exponent
+------------------
+
+In the base revision the block exponent ``e`` of every symbol is 0. In the
+final revision it is formed from the peak magnitude of the symbol's samples
+from ``fe_start`` up to the window's last sample ``E``:
+
+.. code-block:: text
+
+    peak = max over j = 0 .. E of max(|x_i[j]|, |x_q[j]|)     with |-32768| = 32768
+    e    = max(0, bitlength(peak) - 11)                       with bitlength(0) = 0
+
+Samples after ``E`` do not count. The exponent follows the peak as the table
+below gives.
+
+================  ====
+Peak              e
+================  ====
+0 to 2047         0
+2048 to 4095      1
+4096 to 8191      2
+8192 to 16383     3
+16384 to 32767    4
+32768             5
+================  ====
+
+Each windowed sample of section 4.1 leaves shifted right by the exponent of its
+symbol, I and Q separately, with ``>>>`` the arithmetic shift of section 4.1:
+
+.. code-block:: text
+
+    fi[n] = y[n] >>> e                                        for n = 0 .. 4095
+
+While no weight above 32768 is programmed, every ``fi[n]`` lies in -2048 to
+2047.
+
+4.6 Scaling range
+-----------------
+
+The exponent brings every symbol into the same 12-bit range, a sign and 11
+bits, whatever its level at the antenna. The 16-bit FFT input word therefore
+keeps at least four bits (24 dB) above the peak of every symbol for the growth
+of the ramp-weighted sum and of the FFT's first stages. A symbol whose peak is
+already below 2^11 is not shifted, so weak symbols lose no precision. Because
+the largest peak is 32768, the exponent is at most 5 and fits the 4-bit field.
+The compensation of section 6.4 restores the original scale before the
+subcarriers reach channel estimation.
+
+The shift drops the ``e`` low bits, so it rounds toward minus infinity. The
+error of a sample lies between ``-(1 - 2^-e)`` and 0 LSB of the shifted value.
+Where the dropped bits are evenly spread, it averages ``-(1 - 2^-e) / 2`` LSB
+(-0.25 LSB at ``e`` = 1, -0.48 LSB at ``e`` = 5), which is a small DC offset
+on I and Q. The compensation on return is exact up to its saturation (section
+6.4).
+
+The reference point of 2^11 and the rounding are part of the final revision,
+which awaits the fixed-point review of the FFT's owner. Both revisions ship,
+with the base revision as the fallback.
 
 5 Ramp selection
 ================
@@ -226,24 +305,44 @@ With the coefficients ``c[-2]`` to ``c[2]`` of the symbol's ramp code (section
 
 The I and Q parts are filtered separately. The coefficients are latched at
 ``fr_start``, so a register write applies from the next symbol of each stream.
+``y[k]`` is scaled by the return exponent of section 6.4 before it leaves.
 
 6.3 Output order
 ----------------
 
 Each accepted subcarrier of a symbol that is not dropped gives one output slot
 on ``ce``, a fixed number of cycles later. The slot of ``x[k+2]`` carries
-``y[k]``. ``ce_start`` marks ``y[0]`` and ``ce_stream`` gives the tag.
+``ce[k]``, the output of section 6.4 for ``y[k]``. ``ce_start`` marks
+``ce[0]`` and ``ce_stream`` gives the tag.
 
-The tail ``y[K-2]``, ``y[K-1]`` of a symbol has no such slot. It leaves, in that
-order, in free slots: slots of cycles with no accepted subcarrier, of a dropped
-symbol's subcarriers, or of subcarriers ``k`` = 0 and 1, which complete no
-output. A free slot made by a stream's own ``k`` = 0 or 1 goes to that stream's
+The tail ``ce[K-2]``, ``ce[K-1]`` of a symbol has no such slot. It leaves, in
+that order, in free slots: slots of cycles with no accepted subcarrier, of a
+dropped symbol's subcarriers, or of subcarriers ``k`` = 0 and 1, which complete
+no output. A free slot made by a stream's own ``k`` = 0 or 1 goes to that stream's
 tail if it has one, otherwise to the lowest-tagged stream of the lane with a
 tail waiting. So a stream's tail leaves at the latest in the slots of its next
-symbol's first two subcarriers, ahead of its next ``y[0]``.
+symbol's first two subcarriers, ahead of its next ``ce[0]``.
 
 Each stream's subcarriers leave in ascending order and its symbols in order.
 The interleaving of different streams on ``ce`` is free within these rules.
+
+6.4 Exponent compensation
+-------------------------
+
+In the base revision ``fr_exp`` is never read and the return exponent ``e_r``
+of every symbol is 0. In the final revision ``e_r`` is the value of ``fr_exp``
+on the symbol's subcarrier ``k`` = 0, the one with ``fr_start``, and
+``fr_exp`` is not read on the other subcarriers. Every value from 0 to 15 is
+valid. Each output of section 6.2 is scaled back, I and Q separately, before it
+leaves:
+
+.. code-block:: text
+
+    ce[k] = sat16( y[k] * 2^e_r )
+
+A value that the exponent would carry above 32767 or below -32768 clips to that
+limit. The tail ``ce[K-2]``, ``ce[K-1]`` of a symbol takes its own symbol's
+exponent, also where it leaves in the slots of the next symbol of the stream.
 
 7 Interferer detector
 =====================
@@ -251,12 +350,16 @@ The interleaving of different streams on ``ce`` is free within these rules.
 7.1 PRB power
 -------------
 
-For each symbol that is not dropped, with ``y[k]`` the compensator's output:
+For each symbol that is not dropped, with ``ce[k]`` the subcarrier as it
+leaves on ``ce`` (section 6.4):
 
 .. code-block:: text
 
-    e[k] = y_i[k]^2 + y_q[k]^2                         (31 bits, unsigned)
-    Q[p] = ( e[12p] + ... + e[12p+11] ) >> 8           for PRB p = 0 .. NPRB-1
+    pw[k] = ce_i[k]^2 + ce_q[k]^2                      (31 bits, unsigned)
+    Q[p]  = ( pw[12p] + ... + pw[12p+11] ) >> 8        for PRB p = 0 .. NPRB-1
+
+Because ``ce[k]`` is taken after the exponent compensation, the PRB powers have
+the scale that they would have without the block exponent.
 
 7.2 Slot accumulation
 ---------------------
@@ -361,7 +464,7 @@ below.
 ===========  ==================  ====  ============  ================================================
 Address      Name                Type  Reset         Fields
 ===========  ==================  ====  ============  ================================================
-0x000        ID                  RO    0x52585701    block identifier and revision
+0x000        ID                  RO    see text      [31:8] block identifier 0x525857, [7:0] revision
 0x004        NPRB                RW    264           [8:0] PRBs per symbol; a write stores 1 to 264
 0x005        SLOT_LEN            RW    14            [5:0] symbols per slot; a write stores 1 to 32
 0x006        MARGIN              RW    0x20          [7:0] margin M, unsigned Q4.4 (0x20 is 2.0)
@@ -377,9 +480,14 @@ Address      Name                Type  Reset         Fields
 0xC00-0xFFF  DETECT lane 1       RO    none          as lane 0
 ===========  ==================  ====  ============  ================================================
 
-Reserved bits read 0. ``COEF`` resets to ``c[0]`` = 0x4000 (1.0) and all other
-taps 0 for every ramp code, so the compensator passes subcarriers unchanged.
-The coefficients are shared by both lanes.
+Reserved bits read 0. ``ID`` holds the block identifier 0x525857 (ASCII "RXW")
+in bits [31:8] and the revision number of section 1 in bits [7:0]. It reads
+0x52585701 in the base revision and 0x52585702 in the final, which lets
+software and the testbench tell the revisions apart.
+
+``COEF`` resets to ``c[0]`` = 0x4000 (1.0) and all other taps 0 for every ramp
+code, so the compensator passes subcarriers unchanged. The coefficients are
+shared by both lanes.
 
 The detector memory of a lane holds, for tag ``t``, PRB ``p`` in word
 ``66t + p/4``, bits ``[32(p mod 4)+31 : 32(p mod 4)]``. Words 198 to 255 are not

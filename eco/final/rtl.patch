@@ -171,6 +171,18 @@ diff -ru a/rtl/rxw_compensator.v b/rtl/rxw_compensator.v
          end
      end
  
+diff -ru a/rtl/rxw_csr.v b/rtl/rxw_csr.v
+--- a/rtl/rxw_csr.v
++++ b/rtl/rxw_csr.v
+@@ -351,7 +351,7 @@
+         if (in_registers & (access_address[9:7] == 3'd0)) begin
+             case (access_address[6:0])
+                 7'h00: begin
+-                    register_value = 32'h52585701;
++                    register_value = 32'h52585702;
+                 end
+                 7'h04: begin
+                     register_value = {23'd0, nprb};
 diff -ru a/rtl/rxw_forward.v b/rtl/rxw_forward.v
 --- a/rtl/rxw_forward.v
 +++ b/rtl/rxw_forward.v
