@@ -229,34 +229,34 @@ Peak              e
 32768             5
 ================  ====
 
-Each windowed sample of section 4.1 leaves shifted right by the exponent of its
-symbol, I and Q separately, with ``>>>`` the arithmetic shift of section 4.1:
+Each windowed sample of section 4.1 leaves divided by ``2^e``, I and Q
+separately, and rounded to the nearest integer with ties to the even one:
 
 .. code-block:: text
 
-    fi[n] = y[n] >>> e                                        for n = 0 .. 4095
+    fi[n] = round_even( y[n] / 2^e )                          for n = 0 .. 4095
 
-While no weight above 32768 is programmed, every ``fi[n]`` lies in -2048 to
-2047.
+With ``e`` = 0 the sample leaves unchanged. While no weight above 32768 is
+programmed, every ``fi[n]`` lies in -2048 to 2048.
 
 4.6 Scaling range
 -----------------
 
 The exponent brings every symbol into the same 12-bit range, a sign and 11
 bits, whatever its level at the antenna. The 16-bit FFT input word therefore
-keeps at least four bits (24 dB) above the peak of every symbol for the growth
-of the ramp-weighted sum and of the FFT's first stages. A symbol whose peak is
-already below 2^11 is not shifted, so weak symbols lose no precision. Because
-the largest peak is 32768, the exponent is at most 5 and fits the 4-bit field.
-The compensation of section 6.4 restores the original scale before the
-subcarriers reach channel estimation.
+keeps four bits (24 dB) above the peak of every symbol for the growth of the
+FFT's first stages. A symbol whose peak is already below 2^11 is not shifted,
+so weak symbols lose no precision. Because the largest peak is 32768, the
+exponent is at most 5 and fits the 4-bit field. The compensation of section
+6.4 restores the original scale before the subcarriers reach channel
+estimation.
 
-The shift drops the ``e`` low bits, so it rounds toward minus infinity. The
-error of a sample lies between ``-(1 - 2^-e)`` and 0 LSB of the shifted value.
-Where the dropped bits are evenly spread, it averages ``-(1 - 2^-e) / 2`` LSB
-(-0.25 LSB at ``e`` = 1, -0.48 LSB at ``e`` = 5), which is a small DC offset
-on I and Q. The compensation on return is exact up to its saturation (section
-6.4).
+The rounding error of a sample lies within half an LSB of the shifted value
+and averages zero, ties included. A plain arithmetic shift would lower every
+sample by ``(1 - 2^-e) / 2`` LSB on average, and the FFT would gather that
+offset of the whole symbol on its DC subcarrier. A symbol whose peak lies just
+below a power of two can round up to 2048, one step above the 12-bit range,
+which the four bits above it absorb.
 
 The reference point of 2^11 and the rounding are part of the final revision,
 which awaits the fixed-point review of the FFT's owner. Both revisions ship,

@@ -367,11 +367,34 @@ diff -ru a/rtl/rxw_window_stream.v b/rtl/rxw_window_stream.v
      // Output queue and launch stage
      // ----------------------------------------------------------------
  
-@@ -408,7 +424,7 @@
+@@ -405,10 +421,29 @@
+                         (queue_read == 2'd2) ? queue2 : queue3;
+ 
+     // exponent stage, a shift by the block exponent
++    // The shift rounds to nearest with ties to even. Dropping the low
++    // bits alone would lower every sample by half a step on average,
++    // which the FFT gathers on the DC subcarrier.
++    function [15:0] rounded_shift;
++        input [15:0] value;
++        input [2:0]  shift;
++        reg   [15:0] quotient;
++        reg   [15:0] dropped;
++        reg   [15:0] half;
++        reg          round_up;
++        begin
++            quotient = $signed(value) >>> shift;
++            dropped = value & ~(16'hFFFF << shift);
++            half = (shift == 3'd0) ? 16'd0 : (16'd1 << (shift - 3'd1));
++            round_up = (shift != 3'd0) && ((dropped > half) || ((dropped == half) && quotient[0]));
++            rounded_shift = quotient + {15'd0, round_up};
++        end
++    endfunction
++
      always @(posedge datapath_clk) begin
          if (launch_release) begin
-             launch_sample <= {$signed(queue_head[31:16]) >>> exponent, $signed(queue_head[15:0]) >>> exponent};
+-            launch_sample <= {$signed(queue_head[31:16]) >>> exponent, $signed(queue_head[15:0]) >>> exponent};
 -            launch_exponent <= exponent;
++            launch_sample <= {rounded_shift(queue_head[31:16], exponent), rounded_shift(queue_head[15:0], exponent)};
 +            launch_exponent <= {1'b0, exponent};
          end
      end
