@@ -8,12 +8,17 @@ include tools/sim.mk
 
 SHELL   := /bin/bash
 BUILD   ?= build/flow
+CONFIG  ?= signoff/rxw.toml
 RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC     := $(wildcard constraints/*.sdc)
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
+# The final revision replaces the floorplan script and adds its inputs.
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+FLOORPLAN_INPUTS ?=
+
 .PHONY: all synth floorplan place groute cts route eco finish views picture early \
-        check-floorplan equivalence tools-present ci signoff test clean FORCE
+        check-floorplan equivalence tools-present ci signoff signoff-revision test clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -24,11 +29,13 @@ all: place
 
 # A stage reruns only when the content of its inputs or settings
 # changes: its stamp is rewritten only when their sums differ, so dates
-# alone never start it.
+# alone never start it. Each run writes a file of its own, so that the
+# two revisions' flows can check the base's stamps side by side.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(foreach name,$(1),'$(name)=$($(name))'); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
+	@new=$@.$$$$; \
+	{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(foreach name,$(1),'$(name)=$($(name))'); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp $@ changed"; fi
 endef
 
 FLOORPLAN_SETTINGS := UTILIZATION_READING UTILIZATION ASPECT CORE_MARGIN CORE_SIZE ARRANGEMENT \
@@ -42,7 +49,7 @@ $(BUILD)/stamps/synth: $(RTL) $(SDC) tools/synth.tcl FORCE
 	$(call stamp,)
 
 $(BUILD)/stamps/floorplan: $(BUILD)/synth/rxw.v flow/libraries.tcl flow/floorplan.tcl flow/scan_swap.tcl \
-                           flow/macros.tcl flow/pins.tcl flow/pockets.tcl flow/grid.tcl $(SDC) FORCE
+                           flow/macros.tcl flow/pins.tcl flow/pockets.tcl flow/grid.tcl $(SDC) $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$(FLOORPLAN_SETTINGS))
 
 $(BUILD)/stamps/place: $(BUILD)/floorplan/rxw.odb flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl $(SDC) FORCE
@@ -78,7 +85,7 @@ $(BUILD)/synth/rxw.v: $(BUILD)/stamps/synth
 floorplan: $(BUILD)/floorplan/rxw.odb
 $(BUILD)/floorplan/rxw.odb: $(BUILD)/stamps/floorplan
 	mkdir -p $(@D)
-	NETLIST=$(BUILD)/synth/rxw.v STAGE_OUT=$(@D) $(LAYOUT) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 \
+	NETLIST=$(BUILD)/synth/rxw.v STAGE_OUT=$(@D) $(LAYOUT) $(FLOORPLAN_SCRIPT) > $(@D)/floorplan.log 2>&1 \
 	    || { tail -20 $(@D)/floorplan.log; exit 1; }
 
 place: $(BUILD)/place/rxw.odb
@@ -150,7 +157,7 @@ picture: $(BUILD)/finish/rxw.gds
 # --------------------------------------------------------------------
 
 early: $(BUILD)/place/rxw.odb
-	signoff run signoff/rxw.toml --early $(BUILD)/place/rxw.def
+	signoff run $(CONFIG) --early $(BUILD)/place/rxw.def
 
 # The check must pass on the placed design and fail on the deliberately
 # broken case beside it.
@@ -173,13 +180,21 @@ ci:
 
 # The project's own checks run first; every one runs even after a miss,
 # and the sign-off command runs last whatever they gave. SIGNOFF_ARGS
-# passes options such as --record to it.
+# passes options such as --record to it. make signoff does so for the
+# base revision and then for the final one, which adds the grid check.
 OWN_CHECKS := check-floorplan scan-shift four-state vt-share clock-report
 
-signoff: $(BUILD)/finish/rxw.gds
+signoff-revision: $(BUILD)/finish/rxw.gds
 	status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "own check $$check failed"; status=1; }; done; \
-	signoff run signoff/rxw.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-revision || status=1; \
+	$(MAKE) check-grid || { echo "own check check-grid failed"; status=1; }; \
+	$(MAKE) final-signoff-revision || status=1; \
 	exit $$status
 
 # The bench, its coverage and its mutants have a folder of their own, so
@@ -189,6 +204,83 @@ test:
 
 clean:
 	rm -rf $(BUILD)
+
+# --------------------------------------------------------------------
+# Final revision
+# --------------------------------------------------------------------
+
+# The final revision's sources are copies of the base's with the patches
+# of eco/final applied, and its layout starts from the frozen part of
+# the base floorplan database: outline, rows, tracks, pins, macros,
+# taps, pocket cells and grid. Every later stage runs the base's own
+# scripts in a build folder of its own.
+BASE_BUILD    := build/flow
+FINAL         := build/final
+FINAL_SRC     := $(FINAL)/src
+FINAL_FLOW    := $(FINAL)/flow
+FINAL_RTL     := $(addprefix $(FINAL_SRC)/,$(RTL))
+FINAL_PATCHES := $(sort $(wildcard eco/final/*.patch))
+FINAL_SOURCES := $(RTL) $(sort $(wildcard tb/* model/*.py tests/cases/*.hex))
+FINAL_MAKE     = FLOORPLAN_START=$(FINAL_FLOW)/start FLOORPLAN_BASE=$(BASE_BUILD)/floorplan \
+                 $(MAKE) BUILD=$(FINAL_FLOW) CHECKS=$(FINAL)/checks CONFIG=signoff/rxw_final.toml RTL="$(FINAL_RTL)" \
+                 FLOORPLAN_SCRIPT=eco/final/floorplan.tcl \
+                 FLOORPLAN_INPUTS="eco/final/floorplan.tcl $(FINAL_FLOW)/start/rxw.odb"
+FINAL_STAGES  := synth floorplan place groute cts route eco finish early check-floorplan equivalence \
+                 views picture scan-shift four-state vt-share clock-report signoff-revision
+
+.PHONY: final-sources final-start final-test final-test-ci check-grid $(addprefix final-,$(FINAL_STAGES))
+
+$(FINAL)/stamps/sources: $(FINAL_SOURCES) $(FINAL_PATCHES) FORCE
+	$(call stamp,)
+
+final-sources: $(FINAL_SRC)/patched
+$(FINAL_SRC)/patched: $(FINAL)/stamps/sources
+	rm -rf $(FINAL_SRC) && mkdir -p $(FINAL_SRC)/tests
+	cp -r rtl tb model $(FINAL_SRC)/
+	cp -r tests/cases $(FINAL_SRC)/tests/
+	for patch in $(FINAL_PATCHES); do patch -p1 -s -d $(FINAL_SRC) < $$patch || exit 1; done
+	python3 $(FINAL_SRC)/model/gen_cases.py
+	touch $@
+
+$(FINAL_FLOW)/stamps/start: $(BASE_BUILD)/floorplan/rxw.odb flow/libraries.tcl eco/final/start.tcl FORCE
+	$(call stamp,)
+
+final-start: $(FINAL_FLOW)/start/rxw.odb
+$(FINAL_FLOW)/start/rxw.odb: $(FINAL_FLOW)/stamps/start
+	mkdir -p $(@D)
+	STAGE_IN=$(BASE_BUILD)/floorplan/rxw.odb STAGE_OUT=$(@D) $(LAYOUT) eco/final/start.tcl > $(@D)/start.log 2>&1 \
+	    || { tail -20 $(@D)/start.log; exit 1; }
+
+final-synth: final-sources
+	$(FINAL_MAKE) synth
+
+$(addprefix final-,$(filter-out synth,$(FINAL_STAGES))): final-sources final-start
+	$(FINAL_MAKE) $(patsubst final-%,%,$@)
+
+# Every supply shape of the routed final layout must equal the start
+# database's, and the case with one strap moved must fail.
+check-grid: final-finish
+	mkdir -p $(CHECKS)/grid
+	GRID_DB=$(FINAL_FLOW)/start/rxw.odb GRID_OUT=$(CHECKS)/grid/start.txt $(LAYOUT) scripts/check_grid.tcl \
+	    > $(CHECKS)/grid/start.log 2>&1 || { tail -20 $(CHECKS)/grid/start.log; exit 1; }
+	GRID_DB=$(FINAL_FLOW)/finish/rxw.odb GRID_OUT=$(CHECKS)/grid/final.txt GRID_REFERENCE=$(CHECKS)/grid/start.txt \
+	    $(LAYOUT) scripts/check_grid.tcl > $(CHECKS)/grid/final.log 2>&1 || { tail -20 $(CHECKS)/grid/final.log; exit 1; }
+	grep -E '^(PASS|FAIL)' $(CHECKS)/grid/final.log
+	@echo "check-grid: tests/cases/grid_moved_strap.tcl must fail"
+	if GRID_DB=$(FINAL_FLOW)/finish/rxw.odb GRID_OUT=$(CHECKS)/grid/case.txt GRID_REFERENCE=$(CHECKS)/grid/start.txt \
+	    GRID_EDIT=tests/cases/grid_moved_strap.tcl $(LAYOUT) scripts/check_grid.tcl > $(CHECKS)/grid/case.log 2>&1; then \
+	    echo "check-grid: the moved strap passed"; exit 1; \
+	fi
+	grep '^FAIL  supply shapes: 1 of' $(CHECKS)/grid/case.log \
+	    || { tail -20 $(CHECKS)/grid/case.log; echo "check-grid: the case failed for another reason"; exit 1; }
+	@echo "check-grid: the moved strap failed as it must"
+
+final-test: final-sources
+	signoff run signoff/rxw_final.toml --only lock,design,bench,coverage,mutants --out build/signoff/final_bench
+
+# CI leaves the final revision's mutants to make signoff.
+final-test-ci: final-sources
+	signoff run signoff/rxw_final.toml --only lock,design,bench,coverage --out build/signoff/final_bench
 
 # --------------------------------------------------------------------
 # Project checks
