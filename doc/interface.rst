@@ -39,7 +39,7 @@ revisions, and the table below lists the values in which they differ.
 Item                       Base revision    Final revision
 =========================  ===============  ===================================
 ID revision field (9.2)    1                2
-block exponent e (4.5)     0                0 to 5, from the symbol's peak
+block exponent e (4.5)     0                0 to 4, from the symbol's peak
 return exponent e_r (6.4)  0                ``fr_exp`` at ``fr_start``, 0 to 15
 =========================  ===============  ===================================
 
@@ -207,16 +207,20 @@ a stream may be inside the FFT.
 ------------------
 
 In the base revision the block exponent ``e`` of every symbol is 0. In the
-final revision it is formed from the peak magnitude of the symbol's samples
-from ``fe_start`` up to the window's last sample ``E``:
+final revision it is formed from the levels of the samples in the symbol's
+window, from ``S`` to the window's last sample ``E`` (section 3.1). The level of
+a sample part is its ones' complement magnitude:
 
 .. code-block:: text
 
-    peak = max over j = 0 .. E of max(|x_i[j]|, |x_q[j]|)     with |-32768| = 32768
-    e    = max(0, bitlength(peak) - 11)                       with bitlength(0) = 0
+    level(x) = x          for x >= 0
+    level(x) = -x - 1     for x < 0                           (0 to 32767)
+    peak     = max over j = S .. E of max(level(x_i[j]), level(x_q[j]))
+    e        = max(0, bitlength(peak) - 11)                   with bitlength(0) = 0
 
-Samples after ``E`` do not count. The exponent follows the peak as the table
-below gives.
+Samples before ``S`` and after ``E`` do not count. ``e`` is the smallest shift
+that brings every sample of the window into -2048 to 2047. The exponent
+follows the peak as the table below gives.
 
 ================  ====
 Peak              e
@@ -226,7 +230,6 @@ Peak              e
 4096 to 8191      2
 8192 to 16383     3
 16384 to 32767    4
-32768             5
 ================  ====
 
 Each windowed sample of section 4.1 leaves divided by ``2^e``, I and Q
@@ -246,8 +249,10 @@ The exponent brings every symbol into the same 12-bit range, a sign and 11
 bits, whatever its level at the antenna. The 16-bit FFT input word therefore
 keeps four bits (24 dB) above the peak of every symbol for the growth of the
 FFT's first stages. A symbol whose peak is already below 2^11 is not shifted,
-so weak symbols lose no precision. Because the largest peak is 32768, the
-exponent is at most 5 and fits the 4-bit field. The compensation of section
+so weak symbols lose no precision. A sample at -32768 needs no more shift than
+one at 32767, so the exponent is at most 4 and fits the 4-bit field. The
+prefix ahead of ``S`` never reaches the FFT and can hold the spill of a
+stronger previous symbol, so it does not count. The compensation of section
 6.4 restores the original scale before the subcarriers reach channel
 estimation.
 
@@ -291,7 +296,10 @@ that subcarrier the oldest entry of the stream's ramp record is taken. A symbol
 that finds its stream's record empty is dropped: none of its subcarriers
 leaves on ``ce`` or reaches the detector, and the drop field of ``DROPS`` counts
 it. Subcarriers after ``k = K - 1`` without ``fr_start`` are ignored, as are a
-stream's subcarriers from reset until its first ``fr_start``.
+stream's subcarriers from reset until its first ``fr_start``. The FFT returns
+every symbol whole: an ``fr_start`` before a symbol's subcarrier ``K - 1`` is
+outside this specification, and the outputs of the symbol that it cuts short
+are not specified.
 
 6.2 Compensation
 ----------------
@@ -343,6 +351,13 @@ leaves:
 A value that the exponent would carry above 32767 or below -32768 clips to that
 limit. The tail ``ce[K-2]``, ``ce[K-1]`` of a symbol takes its own symbol's
 exponent, also where it leaves in the slots of the next symbol of the stream.
+
+The FFT returns as ``e_r`` the exponent that restores the scale that its output
+would have for the unscaled symbol, which is the exponent that it received on
+``fi_exp`` increased by any right shift of its own. The field cannot express a
+gain. The scaling acts on the filter output after its rounding (section 6.2),
+so the filter's rounding step grows by ``2^e_r``; the filter stays that of the
+base revision.
 
 7 Interferer detector
 =====================

@@ -225,76 +225,66 @@ diff -ru a/rtl/rxw_ingress.v b/rtl/rxw_ingress.v
  );
  
      // ----------------------------------------------------------------
-@@ -64,6 +65,27 @@
+@@ -64,6 +65,20 @@
      end
  
      // ----------------------------------------------------------------
-+    // Sample magnitude
++    // Sample level
 +    // ----------------------------------------------------------------
 +
-+    wire [15:0] magnitude_i;
-+    wire [15:0] magnitude_q;
-+    wire [16:0] rank_i;
-+    wire [16:0] rank_q;
-+    wire        i_leads;
++    // The ones' complement of a negative part is |x| - 1, so -2048 and
++    // 2047 share a level and a full-scale -32768 needs no extra bit.
++    wire [14:0] level_i;
++    wire [14:0] level_q;
++    wire [14:0] level;
 +
-+    // |-32768| is 32768, which still fits 16 unsigned bits.
-+    assign magnitude_i = input_sample[15] ? 16'd0 - input_sample[15:0] : input_sample[15:0];
-+    assign magnitude_q = input_sample[31] ? 16'd0 - input_sample[31:16] : input_sample[31:16];
-+
-+    // Compares use the ones' complement with the sign appended, which
-+    // is 2|x| - sign and so orders as |x| does. The negation then runs
-+    // beside the compares instead of ahead of them.
-+    assign rank_i = {input_sample[15:0] ^ {16{input_sample[15]}}, input_sample[15]};
-+    assign rank_q = {input_sample[31:16] ^ {16{input_sample[31]}}, input_sample[31]};
-+    assign i_leads = (rank_i >= rank_q);
++    assign level_i = input_sample[14:0] ^ {15{input_sample[15]}};
++    assign level_q = input_sample[30:16] ^ {15{input_sample[31]}};
++    assign level = (level_i >= level_q) ? level_i : level_q;
 +
 +    // ----------------------------------------------------------------
      // Per-stream framing and assembly
      // ----------------------------------------------------------------
  
-@@ -83,6 +105,7 @@
+@@ -83,6 +98,7 @@
              reg  [10:0] next_base;
              reg  [10:0] write_pointer;
              reg  [95:0] holding;
-+            reg  [15:0] peak;
++            reg  [14:0] peak;
  
              wire        hit;
              wire        start_hit;
-@@ -92,6 +115,8 @@
+@@ -92,6 +108,7 @@
              wire [12:0] window_last;
              wire [12:0] window_length;
              wire [10:0] advanced_base;
-+            wire        take_i;
-+            wire        take_q;
++            wire        window_first;
  
              assign hit = input_valid && (input_stream == t);
              assign start_hit = hit && input_start;
-@@ -161,6 +186,19 @@
+@@ -161,6 +178,17 @@
                  end
              end
  
-+            // Peak from the start sample on. Samples after the window end
-+            // still update it, after the engine has taken its exponent.
-+            assign take_i = (start_hit || sample_hit) && i_leads && (start_hit || rank_i > {peak, 1'b0});
-+            assign take_q = (start_hit || sample_hit) && !i_leads && (start_hit || rank_q > {peak, 1'b0});
++            // Peak over the window, from its first stored sample on.
++            // Samples after the window end still update it, after the
++            // engine has taken its exponent.
++            assign window_first = sample_hit && (position == (long_prefix ? 13'd416 : 13'd160));
 +
 +            always @(posedge clk) begin
-+                if (take_i) begin
-+                    peak <= magnitude_i;
-+                end else if (take_q) begin
-+                    peak <= magnitude_q;
++                if (window_first || (sample_hit && stored && level > peak)) begin
++                    peak <= level;
 +                end
 +            end
 +
              assign word_done[t] = sample_hit && stored && position[1:0] == 2'd3;
              assign word_pointers[11*t+10:11*t] = write_pointer;
              assign holdings[96*t+95:96*t] = holding;
-@@ -179,6 +217,7 @@
+@@ -179,6 +207,7 @@
              assign symbol_base[11*t+10:11*t] = base;
              assign symbol_code[3*t+2:3*t] = code;
              assign symbol_long[t] = long_prefix;
-+            assign symbol_peak[16*t+15:16*t] = peak;
++            assign symbol_peak[16*t+15:16*t] = {1'b0, peak};
  
          end
      endgenerate
@@ -342,7 +332,7 @@ diff -ru a/rtl/rxw_window_stream.v b/rtl/rxw_window_stream.v
      // ----------------------------------------------------------------
      // Symbol state
      // ----------------------------------------------------------------
-@@ -362,6 +360,24 @@
+@@ -362,6 +360,23 @@
      end
  
      // ----------------------------------------------------------------
@@ -355,8 +345,7 @@ diff -ru a/rtl/rxw_window_stream.v b/rtl/rxw_window_stream.v
 +
 +    always @(posedge clk) begin
 +        if (state == PREFETCH && window_end) begin
-+            exponent <= symbol_peak[15] ? 3'd5 :
-+                        symbol_peak[14] ? 3'd4 :
++            exponent <= symbol_peak[14] ? 3'd4 :
 +                        symbol_peak[13] ? 3'd3 :
 +                        symbol_peak[12] ? 3'd2 :
 +                        symbol_peak[11] ? 3'd1 : 3'd0;
@@ -367,7 +356,7 @@ diff -ru a/rtl/rxw_window_stream.v b/rtl/rxw_window_stream.v
      // Output queue and launch stage
      // ----------------------------------------------------------------
  
-@@ -405,10 +421,29 @@
+@@ -405,10 +420,29 @@
                          (queue_read == 2'd2) ? queue2 : queue3;
  
      // exponent stage, a shift by the block exponent
