@@ -142,8 +142,9 @@ def comp_cases(sets):
 # Detector cases
 # --------------------------------------------------------------------
 
+# A symbol may carry its own SLOT_LEN, the value when it leaves.
 DETECT_CASES = [
-    # slot  margin thresholds        nprb  symbols (key, fr mode, long)
+    # slot  margin thresholds        nprb  symbols (key, fr mode, long[, slot])
     (3, 0x20, [4, 16, 48, 96], 264, [(0xC6374859, m.FR_INTERFERER, 1),
                                      (0xD748596A, m.FR_INTERFERER, 0),
                                      (0xE8596A7B, m.FR_INTERFERER, 0)]),
@@ -152,6 +153,12 @@ DETECT_CASES = [
                                      (0x1B8C9DAE, m.FR_FULL, 0)]),
     (2, 0x18, [1, 2, 3, 200], 20, [(0x2C9DAEBF, m.FR_INTERFERER, 1),
                                    (0x3DAEBFC0, m.FR_RANDOM, 0)]),
+    (6, 0x20, [1, 2, 3, 4], 12, [(0x4EBFC0D1, m.FR_INTERFERER, 1),
+                                 (0x5FC0D1E2, m.FR_RANDOM, 0),
+                                 (0x60D1E2F3, m.FR_INTERFERER, 0),
+                                 (0x71E2F304, m.FR_HALF, 0, 2)]),
+    (2, 0x20, [2, 4, 6, 8], 24, [(0x82F30415, m.FR_CORNER, 1),
+                                 (0x93041526, m.FR_CORNER, 0)]),
 ]
 
 
@@ -160,14 +167,14 @@ def detect_cases():
     for slot_len, margin, thresholds, nprb, symbols in DETECT_CASES:
         detector = m.StreamDetector()
         decided = False
-        for key, mode, long_flag in symbols:
+        for key, mode, long_flag, *own in symbols:
             values = [m.fr_sample(mode, key, k) for k in range(12 * nprb)]
-            decided = detector.returned(long_flag, values, nprb, slot_len, margin, thresholds)
+            decided = detector.returned(long_flag, values, nprb, own[0] if own else slot_len, margin, thresholds)
         assert decided
         prbs = sorted(set([0, 1, 2, 3, 4, 7, nprb - 1]))
         words += [slot_len, margin] + thresholds + [nprb, len(symbols)]
-        for key, mode, long_flag in symbols:
-            words += [key, mode, long_flag]
+        for key, mode, long_flag, *own in symbols:
+            words += [key, mode, long_flag, own[0] if own else slot_len]
         words += [detector.status(), detector.total & m.MASK32, detector.total >> 32, len(prbs)]
         for p in prbs:
             words += [p, detector.accumulators[p]]

@@ -65,6 +65,7 @@ FR_INTERFERER = 3
 FR_EDGES = 4
 FR_TONE = 5
 FR_HALF = 6
+FR_CORNER = 7
 
 
 def mix32(value):
@@ -124,6 +125,10 @@ def fr_sample(mode, key, index):
         return sample_i >> 3, sample_q >> 3
     if mode == FR_HALF:
         return sample_i >> 1, sample_q >> 1
+    if mode == FR_CORNER:
+        if (index // 12) % 4 == 1 or index % 12 == 5:
+            return -32768, -32768
+        return sample_i >> 3, sample_q >> 3
     if mode == FR_TONE:
         return (16000 if index % 2 else -16000), (12000 if index % 4 < 2 else -12000)
     return sample_i, sample_q
@@ -235,7 +240,11 @@ class StreamDetector:
         self.accumulators = [None] * MAX_NPRB
 
     def returned(self, long_flag, outputs, nprb, slot_len, margin, thresholds):
-        """Accumulate one returned symbol; give True when it made a decision."""
+        """Accumulate one returned symbol; give True when it made a decision.
+
+        slot_len is the SLOT_LEN value when the symbol's first subcarrier
+        leaves, so a value at or below the count of the slot ends it here.
+        """
         if long_flag:
             self.aligned = True
             self.count = 0

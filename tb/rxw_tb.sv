@@ -321,7 +321,7 @@ module rxw_tb;
 
   // writes that change what a symbol latches at its return
   function automatic bit return_sensitive(input logic [11:0] addr);
-    return addr == ADDR_NPRB || (addr >= ADDR_COEF && addr < ADDR_COEF + 25);
+    return addr == ADDR_NPRB || addr == ADDR_SLOT_LEN || (addr >= ADDR_COEF && addr < ADDR_COEF + 25);
   endfunction
 
   initial begin
@@ -703,6 +703,7 @@ module rxw_tb;
         key = vec_detect[i++];
         set = vec_detect[i++];
         long_flag = vec_detect[i++];
+        slot_len = vec_detect[i++];
         if (long_flag) begin
           aligned = 1;
           k = 0;
@@ -1126,6 +1127,208 @@ module rxw_tb;
       check_detect(s, 11, 131, 40);
       check_detect(s, 259, 263);
     end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: detector_corners
+  // ------------------------------------------------------------------
+
+  // Return orders of four one-PRB symbols per stream, found by a search
+  // over return orders. They make a stream's accumulation wait longest for
+  // the detector memory behind the writes, sweeps and lower tags of its lane.
+  localparam string PORT_ORDER_0 = {"..bbccba.cbaaabbaccbaca.ca.acbc...ca..ab.bac.cbba.cc.bbaacaabbbcaacc.bb.ca",
+                                    "ccbbcaccbb.aaaacbbbacbabbc.cb.ccaaabcccbaaccabacaabbbbcabbbca.aa.baacaa...",
+                                    "cbbbcc.cabbabcc.b.accca"};
+  localparam string PORT_ORDER_1 = {".caba.bac.abbaabbcbaa.acaaa.ab.aaaaacb.abcbac..aaaaa.cccba.abbbbbccbaaabbb",
+                                    "baaaab.aa.cbbbc..acbbbcb..abaccabcb.ccacaccbcacbbaccaccbaaacccc.c.cccbbbbb",
+                                    "bbbbbb........c.cc.cccc..ccc"};
+  localparam string PORT_ORDER_2 = {"abc.bcacaac.ab.cab.aaca.caccb..bcabc.cbbcaabb.b..cab..aaaca.abcc.aab.cc..b",
+                                    ".cbaaaaaaacaaaacbababbbbcabaacabccbbccc.acbcbcaaacbbb.babacaccbbaaac.ccbb..",
+                                    "bc..cb...bb"};
+  localparam string PORT_ORDER_3 = {"aca.cb.aaaa.aabab.ab.bacabbcccaa.aaccaccaabbaab.caaabacbc.aacbbca.aacaccc.a",
+                                    ".ac.b.caaccbbccab.ccca.aaccab.bbccbb.ac.bccbcaaabbccccbbbb.ccbcacbbcccc.aaa",
+                                    "b..b"};
+
+  // Runs the programs with the FFT model holding every return until the
+  // last symbol is ready, then starts the return scripts of both lanes.
+  task automatic run_held(input string script0, input string script1);
+    return_wait = 1;
+    run_programs();
+    for (int s = 0; s < 6; s++) if (prog_n[s] > 0) wait_issued(prog_ids[s][prog_n[s] - 1]);
+    wait_core(fft_latency[0] + fft_latency[1] + 8);
+    script_start(0, script0);
+    script_start(1, script1);
+    return_wait = 0;
+  endtask
+
+  task automatic wait_program_issued(input int i);
+    for (int s = 0; s < 6; s++) begin
+      if (prog_n[s] <= i) continue;
+      while (prog_ids[s][i] < 0) @(posedge core_clk);
+      wait_issued(prog_ids[s][i]);
+    end
+  endtask
+
+  // symbol i of every program has returned and left on ce, with the
+  // streams of a lane in step and no idle return cycles
+  task automatic wait_returned(input int i);
+    wait_program_issued(i);
+    wait_core(fft_latency[0] + 3 * 12 * nprb_value() + 100);
+  endtask
+
+  task automatic test_detector_corners();
+    string script;
+    feed_setup(FEED_STRICT, 0, 0);
+    return_setup(20, 0, 0);
+    load_weights(TABLE_COSINE, -1);
+
+    // one PRB and a decision per symbol, all streams of both lanes back to
+    // back in the worst orders found, detector reads beside them
+    detector_setup(1, 1, 32'h0f, 1, 2, 3, 4);
+    for (int burst = 0; burst < 2; burst++) begin
+      prog_clear();
+      for (int s = 0; s < 6; s++)
+        for (int i = 0; i < 4; i++) prog_add(s, (s + i + burst) % 5, i == 0, burst ? FR_INTERFERER : FR_HALF);
+      mem_stop = 0;
+      fork
+        memory_traffic();
+      join_none
+      run_held(burst ? PORT_ORDER_2 : PORT_ORDER_0, burst ? PORT_ORDER_3 : PORT_ORDER_1);
+      wait_quiet();
+      mem_stop = 1;
+      wait_core(400);
+      check_status();
+      for (int s = 0; s < 6; s++) check_detect(s, 0, 0);
+    end
+
+    // NPRB falls from 264 to 1 between slots. The next slot ends while the
+    // full-band sweep still reads, so its own sweep is queued, and the slot
+    // after it writes just as the queued sweep starts.
+    detector_setup(264, 1, 32'h20, 1, 2, 3, 4);
+    prog_clear();
+    for (int i = 0; i < 3; i++) begin
+      prog_add(0, 2 + i, i == 0, FR_INTERFERER);
+      prog_add(3, 3 - i, i == 0, i == 1 ? FR_FULL : FR_INTERFERER);
+    end
+    script = {script_run("a", 12 * 264 + 12), script_run(".", 248), script_run("a", 12)};
+    run_held(script, script);
+    wait_core(40);
+    csr_wr(ADDR_NPRB, 1);
+    wait_quiet();
+    check_status();
+    check_detect(0, 0, 263, 37);
+    check_detect(3, 0, 263, 37);
+    check_detect(0, 259, 263);
+    check_detect(3, 1, 4);
+
+    // SLOT_LEN is written in mid-slot: up, down while the streams return,
+    // below the count already taken and equal to it. The subcarriers with
+    // y_i = y_q = -32768 pass the unit taps into the PRB powers.
+    load_coef(COEF_IDENTITY);
+    detector_setup(24, 4, 32'h20, 2, 4, 6, 8);
+    prog_clear();
+    for (int s = 0; s < 6; s++)
+      for (int i = 0; i < 12; i++) prog_add(s, 3, i == 0, i % 3 == 1 ? FR_HALF : FR_CORNER);
+    start_programs();
+    wait_returned(1);
+    csr_wr(ADDR_SLOT_LEN, 6);
+    wait_program_issued(3);
+    wait_core(fft_latency[0] + 100);
+    for (int s = 0; s < 6; s++)
+      if (rt_ctx[s] < 0 || ctx_src[rt_ctx[s]] != prog_ids[s][3] || !stream_returning(s))
+        fail($sformatf("bench: stream %0d is not returning its fourth symbol at the SLOT_LEN write", s));
+    csr_wr(ADDR_SLOT_LEN, 5);
+    wait_returned(4);
+    wait_core(DECISION_BOUND);
+    check_status();
+    wait_returned(7);
+    csr_wr(ADDR_SLOT_LEN, 2);
+    wait_returned(8);
+    wait_core(DECISION_BOUND);
+    check_status();
+    wait_returned(9);
+    csr_wr(ADDR_SLOT_LEN, 1);
+    while (programs_running > 0) @(posedge core_clk);
+    wait_quiet();
+    check_status();
+    for (int s = 0; s < 6; s++) check_detect(s, 0, 23);
+    // eight one-symbol slots, three after the NPRB fall, four of mixed length
+    if (slot_decisions != 6 * 8 + 2 * 3 + 6 * 4)
+      fail($sformatf("bench: detector_corners made %0d slot decisions in its model, expected %0d",
+                     slot_decisions, 6 * 8 + 2 * 3 + 6 * 4));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: detector_misses
+  // ------------------------------------------------------------------
+  // The base revision fails these cases, so the run stays out of the
+  // sign-off list. In each, NPRB falls from 264 between slots while the
+  // full-band sweep still reads. A second short slot that ends during the
+  // sweep replaces the queued one, whose decision is never made. A slot
+  // that writes as the queued sweep starts loses a PRB, and lane 1 starts
+  // it 6 cycles later so that the loss does not hang on one alignment. A
+  // slot that writes into the queued slot's words before its sweep reads
+  // them changes that slot's decision.
+
+  task automatic test_detector_misses();
+    string script;
+    feed_setup(FEED_STRICT, 0, 0);
+    return_setup(20, 0, 0);
+    load_weights(TABLE_COSINE, -1);
+
+    detector_setup(264, 1, 32'h20, 1, 2, 3, 4);
+    prog_clear();
+    for (int i = 0; i < 3; i++) begin
+      prog_add(0, 1 + i, i == 0, FR_INTERFERER);
+      prog_add(3, 1 + i, i == 0, FR_INTERFERER);
+    end
+    run_held(script_run("a", 12 * 264 + 2 * 48),
+             {script_run("a", 12 * 264), script_run(".", 6), script_run("a", 2 * 48)});
+    wait_core(40);
+    csr_wr(ADDR_NPRB, 4);
+    wait_quiet();
+    csr_check(ADDR_RAMP_STAT);
+    csr_check(ADDR_RAMP_STAT + 3);
+    check_detect(0, 0, 3);
+    check_detect(3, 0, 3);
+
+    detector_setup(264, 1, 32'h20, 1, 2, 3, 4);
+    prog_clear();
+    for (int i = 0; i < 3; i++) begin
+      prog_add(1, 1 + i, i == 0, FR_INTERFERER);
+      prog_add(4, 1 + i, i == 0, FR_INTERFERER);
+    end
+    run_held(script_run("b", 12 * 264 + 2 * 144),
+             {script_run("b", 12 * 264), script_run(".", 6), script_run("b", 2 * 144)});
+    wait_core(40);
+    csr_wr(ADDR_NPRB, 12);
+    wait_quiet();
+    csr_check(ADDR_RAMP_STAT + 1);
+    csr_check(ADDR_RAMP_STAT + 4);
+    check_detect(1, 0, 11);
+    check_detect(4, 0, 11);
+
+    // the third slot writes its first PRBs into the words of the queued
+    // slot before its sweep reads them, then pauses in mid-symbol
+    detector_setup(264, 1, 32'h20, 1, 2, 3, 4);
+    prog_clear();
+    for (int i = 0; i < 3; i++) begin
+      prog_add(2, 1 + i, i == 0, i == 2 ? FR_FULL : FR_INTERFERER);
+      prog_add(5, 1 + i, i == 0, i == 2 ? FR_FULL : FR_INTERFERER);
+    end
+    script = {script_run("c", 12 * 264 + 48), script_run(".", 190), script_run("c", 36), script_run(".", 3000),
+              script_run("c", 12)};
+    run_held(script, script);
+    wait_core(40);
+    csr_wr(ADDR_NPRB, 4);
+    wait_core(12 * 264 + 48 + 190 + 36 + DECISION_BOUND);
+    csr_check(ADDR_RAMP_STAT + 2);
+    csr_check(ADDR_RAMP_STAT + 5);
+    wait_quiet();
+    csr_check(ADDR_RAMP_STAT + 2);
+    csr_check(ADDR_RAMP_STAT + 5);
+    check_detect(2, 0, 3);
+    check_detect(5, 0, 3);
   endtask
 
   // ------------------------------------------------------------------
@@ -1689,6 +1892,8 @@ module rxw_tb;
   function automatic longint run_limit(input string name);
     case (name)
       "detector":  return 1400000;
+      "detector_corners": return 600000;
+      "detector_misses": return 400000;
       "compensator": return 500000;
       "registers": return 800000;
       "reset_min": return 500000;
@@ -1705,6 +1910,8 @@ module rxw_tb;
   initial begin @(run_start); if (test_name == "ramps")       begin test_ramps();       run_over = 1; end end
   initial begin @(run_start); if (test_name == "compensator") begin test_compensator(); run_over = 1; end end
   initial begin @(run_start); if (test_name == "detector")    begin test_detector();    run_over = 1; end end
+  initial begin @(run_start); if (test_name == "detector_corners") begin test_detector_corners(); run_over = 1; end end
+  initial begin @(run_start); if (test_name == "detector_misses")  begin test_detector_misses();  run_over = 1; end end
   initial begin @(run_start); if (test_name == "registers")   begin test_registers();   run_over = 1; end end
   initial begin @(run_start); if (test_name == "core_reset")  begin test_core_reset();  run_over = 1; end end
   initial begin @(run_start); if (test_name == "reg_reset")   begin test_reg_reset();   run_over = 1; end end
@@ -1724,7 +1931,8 @@ module rxw_tb;
     join_none
     power_up();
     case (test_name)
-      "workload", "ramps", "compensator", "detector", "registers", "core_reset", "reg_reset", "reset_min", "protocol": begin
+      "workload", "ramps", "compensator", "detector", "detector_corners", "detector_misses", "registers", "core_reset",
+      "reg_reset", "reset_min", "protocol": begin
         -> run_start;
         while (!run_over) @(posedge core_clk);
       end

@@ -27,6 +27,7 @@ package rxw_tb_pkg;
   localparam int FR_EDGES      = 4;
   localparam int FR_TONE       = 5;
   localparam int FR_HALF       = 6;
+  localparam int FR_CORNER     = 7;
 
   localparam int KIND_PLAIN      = 0;
   localparam int KIND_CONST      = 1;
@@ -155,6 +156,9 @@ package rxw_tb_pkg;
         if (index < 2 || index % 12 >= 10) return full_scale_pair(key, index);
         else                               return shift_pair(hash_pair(key, index), 3);
       FR_HALF:  return shift_pair(hash_pair(key, index), 1);
+      FR_CORNER:
+        if ((index / 12) % 4 == 1 || index % 12 == 5) return 32'h8000_8000;
+        else                                          return shift_pair(hash_pair(key, index), 3);
       FR_TONE:
         return {((index % 4 < 2) ? 16'd12000 : -16'sd12000), ((index % 2 == 1) ? 16'd16000 : -16'sd16000)};
       default:  return hash_pair(key, index);

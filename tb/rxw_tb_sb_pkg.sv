@@ -19,7 +19,6 @@ package rxw_tb_sb_pkg;
   localparam longint NEVER = 64'sh4000_0000_0000_0000;
   localparam longint LONG_AGO = -64'sh4000_0000_0000_0000;
   localparam int DECISION_BOUND = 1000;
-  localparam logic [31:0] UNKNOWN = 32'hFFFF_FFFF;
 
   // history items
   localparam int ITEM_CFG  = 0;
@@ -185,7 +184,7 @@ package rxw_tb_sb_pkg;
     longint upto;
     for (int i = 0; i < h_n[item]; i++) begin
       upto = (i + 1 < h_n[item]) ? h_hi[item][i + 1] : NEVER;
-      if ((h_val[item][i] == value || h_val[item][i] == UNKNOWN) && h_lo[item][i] <= b && upto >= a) return 1;
+      if (h_val[item][i] == value && h_lo[item][i] <= b && upto >= a) return 1;
     end
     return 0;
   endfunction
@@ -482,7 +481,7 @@ package rxw_tb_sb_pkg;
         for (int j = 0; j < h_n[ITEM_DEC + s]; j++) begin
           dec = h_val[ITEM_DEC + s][j];
           if (!h_possible(ITEM_DEC + s, dec, at, at)) continue;
-          mask |= dec == UNKNOWN ? 5'b11111 : 1 << dec[2:0];
+          mask |= 1 << dec[2:0];
         end
       end
     end
@@ -772,11 +771,30 @@ package rxw_tb_sb_pkg;
   int     return_tag3_pct [2];
   int     return_junk [2];
   bit     return_hold;
+  bit     return_wait;
   longint fr_cycles [2];
 
+  // Return script of a lane: one character per cycle, '.' for no
+  // transfer and 'a' to 'c' for tags 0 to 2. The FFT model follows it
+  // from the first cycle after it is set, then goes back to round robin.
+  string  return_script [2];
+  int     script_pos [2];
+
   function automatic bit fft_can_start(input int s, input longint next);
-    if (q_size(Q_FFT + s) == 0 || return_hold || starts_held()) return 0;
+    if (q_size(Q_FFT + s) == 0 || return_hold || return_wait || starts_held()) return 0;
     return sym_ready[q_front(Q_FFT + s)] <= next;
+  endfunction
+
+  function automatic string script_run(input string text, input int count);
+    string run;
+    run = "";
+    for (int i = 0; i < count; i++) run = {run, text};
+    return run;
+  endfunction
+
+  function automatic void script_start(input int lane, input string text);
+    return_script[lane] = text;
+    script_pos[lane] = 0;
   endfunction
 
   function automatic void fr_drive(input int lane, output bit valid, output logic [1:0] tag, output bit start,
@@ -799,27 +817,40 @@ package rxw_tb_sb_pkg;
       active[t] = fa_sym[s] >= 0 || fft_can_start(s, next);
       any |= active[t];
     end
-    if (!any && return_junk[lane] > 0) begin
-      return_junk[lane]--;
-      valid = 1;
-      tag = 2'(rand_range(0, 2));
-      start = 0;
-      return;
-    end
-    if (!any || rand_range(0, 99) < return_idle_pct[lane]) begin
-      if (return_tag3_pct[lane] > 0 && rand_range(0, 99) < return_tag3_pct[lane]) begin
-        valid = 1;
-        tag = 3;
-      end
-      return;
-    end
-
-    // round robin over the streams with work
     pick = -1;
-    for (int i = 1; i <= 3; i++) begin
-      if (active[(fr_last[lane] + i) % 3]) begin
-        pick = (fr_last[lane] + i) % 3;
-        break;
+    if (return_script[lane].len() > 0) begin
+      byte code;
+      code = return_script[lane][script_pos[lane]];
+      script_pos[lane]++;
+      if (script_pos[lane] >= return_script[lane].len()) return_script[lane] = "";
+      if (code == "." || starts_held()) return;
+      pick = int'(code) - int'("a");
+      if (pick < 0 || pick > 2 || !active[pick]) begin
+        fail($sformatf("bench: return script of lane %0d asks tag %0d, which has nothing to return", lane, pick));
+        return;
+      end
+    end else begin
+      if (!any && return_junk[lane] > 0) begin
+        return_junk[lane]--;
+        valid = 1;
+        tag = 2'(rand_range(0, 2));
+        start = 0;
+        return;
+      end
+      if (!any || rand_range(0, 99) < return_idle_pct[lane]) begin
+        if (return_tag3_pct[lane] > 0 && rand_range(0, 99) < return_tag3_pct[lane]) begin
+          valid = 1;
+          tag = 3;
+        end
+        return;
+      end
+
+      // round robin over the streams with work
+      for (int i = 1; i <= 3; i++) begin
+        if (active[(fr_last[lane] + i) % 3]) begin
+          pick = (fr_last[lane] + i) % 3;
+          break;
+        end
       end
     end
     fr_last[lane] = pick;
@@ -867,7 +898,7 @@ package rxw_tb_sb_pkg;
   bit          ctx_long   [NCTX];
   bit          ctx_dropped[NCTX];
   bit          ctx_bad    [NCTX];
-  bit          ctx_wide   [NCTX];
+  int          ctx_slot_len [NCTX];
   logic [15:0] ctx_coef   [NCTX][25];
   longint      ctx_first  [NCTX];
   longint      ctx_x2     [NCTX];
@@ -910,7 +941,9 @@ package rxw_tb_sb_pkg;
       ctx_x2[c] = -1;
       ctx_xlast[c] = -1;
       ctx_bad[c] = 0;
-      ctx_wide[c] = 0;
+      // A symbol reads SLOT_LEN as its ce[0] leaves. A write to it holds
+      // new returns, so the value here at fr_start is the same.
+      ctx_slot_len[c] = slot_len_value();
       ctx_tail[c] = 0;
       entry = q_size(Q_REC + s) > 0 ? q_pop(Q_REC + s) : -1;
       ctx_entry[c] = entry;
@@ -1012,7 +1045,6 @@ package rxw_tb_sb_pkg;
   longint      det_acc     [6][MAX_NPRB];
   longint      det_total   [6];
   int          det_decisions [6];
-  bit          det_unsure  [6];
   bit          det_known   [6][MAX_NPRB];
   longint      det_since   [6][MAX_NPRB];
   logic [31:0] snap_val    [6][NSNAP][MAX_NPRB];
@@ -1059,41 +1091,29 @@ package rxw_tb_sb_pkg;
     if (!det_aligned[s]) return;
     if (ctx_bad[c]) note($sformatf("stream %0d: detector model follows a symbol that failed its checks", s));
 
-    // a power of 2^31 is left open, so the slot becomes unknown
-    if (det_count[s] == 0) det_unsure[s] = 0;
-    if (ctx_wide[c]) begin
-      if (!det_unsure[s]) note($sformatf("stream %0d: y_i = y_q = -32768 leaves this slot unchecked", s));
-      det_unsure[s] = 1;
-    end
-
     sum = 0;
     for (int p = 0; p < nprb; p++) begin
       q = ctx_sum[c][p] >>> 8;
       sum += q;
       if (det_count[s] == 0) det_acc[s][p] = q;
       else det_acc[s][p] = det_acc[s][p] + q > 64'hFFFF_FFFF ? 64'hFFFF_FFFF : det_acc[s][p] + q;
-      if (!det_known[s][p] && !det_unsure[s]) det_since[s][p] = cycle + DECISION_BOUND;
-      det_known[s][p] = !det_unsure[s];
+      if (!det_known[s][p]) det_since[s][p] = cycle + DECISION_BOUND;
+      det_known[s][p] = 1;
     end
     det_total[s] = det_count[s] == 0 ? sum : det_total[s] + sum;
     det_count[s]++;
     snap_push(s, ctx_first[c], cycle + DECISION_BOUND);
 
-    if (det_count[s] < slot_len_value()) return;
+    if (det_count[s] < ctx_slot_len[c]) return;
     for (int p = 0; p < nprb; p++) scratch_acc[p] = det_acc[s][p];
     decide(det_total[s], nprb, int'(regs[ADDR_MARGIN]), int'(regs[8]), int'(regs[9]), int'(regs[10]), int'(regs[11]),
            code, over);
     det_decisions[s] = (det_decisions[s] + 1) % 256;
     det_count[s] = 0;
     slot_decisions++;
-    if (det_unsure[s]) begin
-      h_push(ITEM_DEC + s, UNKNOWN, ctx_xlast[c], cycle + DECISION_BOUND);
-      h_push(ITEM_STAT + s, UNKNOWN, ctx_xlast[c], cycle + DECISION_BOUND);
-    end else begin
-      h_push(ITEM_DEC + s, code, ctx_xlast[c], cycle + DECISION_BOUND);
-      h_push(ITEM_STAT + s, {8'd0, 8'(det_decisions[s]), 3'd0, 9'(over), 1'b0, 3'(code)}, ctx_xlast[c],
-             cycle + DECISION_BOUND);
-    end
+    h_push(ITEM_DEC + s, code, ctx_xlast[c], cycle + DECISION_BOUND);
+    h_push(ITEM_STAT + s, {8'd0, 8'(det_decisions[s]), 3'd0, 9'(over), 1'b0, 3'(code)}, ctx_xlast[c],
+           cycle + DECISION_BOUND);
   endfunction
 
   function automatic bit detect_possible(input int s, input int p, input logic [31:0] value, input longint a, input longint b);
@@ -1125,7 +1145,6 @@ package rxw_tb_sb_pkg;
     end
     if (!checked) ctx_bad[c] = 1;
     e = power(data);
-    if ($signed(data[15:0]) == -32768 && $signed(data[31:16]) == -32768) ctx_wide[c] = 1;
     ctx_sum[c][k / 12] += e;
     if (measuring && checked && !ctx_bad[c]) ce_done[ctx_lane[c]]++;
     if (k == ctx_K[c] - 1) detector_update(c);
@@ -1335,7 +1354,6 @@ package rxw_tb_sb_pkg;
       det_aligned[s] = 0;
       det_count[s] = 0;
       det_decisions[s] = 0;
-      det_unsure[s] = 0;
       h_reset(ITEM_CFG + s, 0);
       h_reset(ITEM_DEC + s, 0);
       h_reset(ITEM_STAT + s, 0);
