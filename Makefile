@@ -5,6 +5,7 @@
 include flow/settings.mk
 include tools/tools.mk
 include tools/sim.mk
+include eco/final/settings.mk
 
 SHELL   := /bin/bash
 BUILD   ?= build/flow
@@ -13,9 +14,11 @@ RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 SDC     := $(wildcard constraints/*.sdc)
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-# The final revision replaces the floorplan script and adds its inputs.
+# The final revision replaces the floorplan script and adds its inputs,
+# and its last stage before the finish is a hold round of its own.
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 FLOORPLAN_INPUTS ?=
+FINISH_FROM      ?= eco
 
 .PHONY: all synth floorplan place groute cts route eco finish views picture early \
         check-floorplan equivalence tools-present ci signoff signoff-revision test clean FORCE
@@ -67,7 +70,7 @@ $(BUILD)/stamps/route: $(BUILD)/cts/rxw.odb flow/libraries.tcl flow/route.tcl fl
 $(BUILD)/stamps/eco: $(BUILD)/route/rxw.odb flow/libraries.tcl flow/eco.tcl flow/fill.tcl $(SDC) FORCE
 	$(call stamp,$(ECO_SETTINGS))
 
-$(BUILD)/stamps/finish: $(BUILD)/eco/rxw.odb flow/libraries.tcl flow/finish.tcl flow/merge_gds.py $(SDC) FORCE
+$(BUILD)/stamps/finish: $(BUILD)/$(FINISH_FROM)/rxw.odb flow/libraries.tcl flow/finish.tcl flow/merge_gds.py $(SDC) FORCE
 	$(call stamp,)
 
 FORCE:
@@ -129,7 +132,7 @@ $(BUILD)/eco/rxw.odb: $(BUILD)/stamps/eco
 finish: $(BUILD)/finish/rxw.gds
 $(BUILD)/finish/rxw.gds: $(BUILD)/stamps/finish
 	mkdir -p $(@D)
-	STAGE_IN=$(BUILD)/eco/rxw.odb STAGE_OUT=$(@D) $(LAYOUT) flow/finish.tcl > $(@D)/finish.log 2>&1 \
+	STAGE_IN=$(BUILD)/$(FINISH_FROM)/rxw.odb STAGE_OUT=$(@D) $(LAYOUT) flow/finish.tcl > $(@D)/finish.log 2>&1 \
 	    || { tail -20 $(@D)/finish.log; exit 1; }
 	klayout -zz -rd def_file=$(@D)/rxw.def -rd gds_file=$@ -r flow/merge_gds.py > $(@D)/merge.log 2>&1 \
 	    || { tail -20 $(@D)/merge.log; exit 1; }
@@ -215,7 +218,7 @@ clean:
 # taps, pocket cells and grid. Every later stage runs the base's own
 # scripts in a build folder of its own.
 BASE_BUILD    := build/flow
-FINAL         := build/final
+FINAL         ?= build/final
 FINAL_SRC     := $(FINAL)/src
 FINAL_FLOW    := $(FINAL)/flow
 FINAL_RTL     := $(addprefix $(FINAL_SRC)/,$(RTL))
@@ -223,7 +226,7 @@ FINAL_PATCHES := $(sort $(wildcard eco/final/*.patch))
 FINAL_SOURCES := $(RTL) $(sort $(wildcard tb/* model/*.py tests/cases/*.hex))
 FINAL_MAKE     = FLOORPLAN_START=$(FINAL_FLOW)/start FLOORPLAN_BASE=$(BASE_BUILD)/floorplan \
                  $(MAKE) BUILD=$(FINAL_FLOW) CHECKS=$(FINAL)/checks CONFIG=signoff/rxw_final.toml RTL="$(FINAL_RTL)" \
-                 FLOORPLAN_SCRIPT=eco/final/floorplan.tcl \
+                 FLOORPLAN_SCRIPT=eco/final/floorplan.tcl FINISH_FROM=hold \
                  FLOORPLAN_INPUTS="eco/final/floorplan.tcl $(FINAL_FLOW)/start/rxw.odb"
 FINAL_STAGES  := synth floorplan place groute cts route eco finish early check-floorplan equivalence \
                  views picture scan-shift four-state vt-share clock-report signoff-revision
@@ -253,6 +256,16 @@ $(FINAL_FLOW)/start/rxw.odb: $(FINAL_FLOW)/stamps/start
 
 final-synth: final-sources
 	$(FINAL_MAKE) synth
+
+# Hold round of the final revision, between the repair and the finish
+$(FINAL_FLOW)/stamps/hold: $(FINAL_FLOW)/eco/rxw.odb flow/libraries.tcl flow/fill.tcl eco/final/hold.tcl $(SDC) FORCE
+	$(call stamp,HOLD_MARGIN SRAM_HOLD_EXTRA MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+
+$(FINAL_FLOW)/hold/rxw.odb: $(FINAL_FLOW)/stamps/hold
+	mkdir -p $(@D)
+	STAGE_IN=$(FINAL_FLOW)/eco/rxw.odb STAGE_OUT=$(@D) $(LAYOUT) eco/final/hold.tcl > $(@D)/hold.log 2>&1 \
+	    || { tail -20 $(@D)/hold.log; exit 1; }
+	cat $(@D)/summary.txt
 
 $(addprefix final-,$(filter-out synth,$(FINAL_STAGES))): final-sources final-start
 	$(FINAL_MAKE) $(patsubst final-%,%,$@)

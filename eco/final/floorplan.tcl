@@ -92,6 +92,54 @@ if {$unplaced > 0} {
 }
 
 # --------------------------------------------------------------------
+# FFT return registers beside their pins
+# --------------------------------------------------------------------
+
+# The compensator's input registers take the FFT return after 441 ps of
+# the cycle outside. Left to the placer they drift up to 140 um west
+# towards the filter, which costs the port paths their setup and puts
+# their clocks far from the mean arrival. Each lane's set is fenced in
+# a 20 um square at the east edge around its own pins, which span only
+# about 4 um, so that the registers fill a quarter of it.
+set fence_width [expr {int(20.0 * $micron)}]
+set fence_margin [expr {int(8.0 * $micron)}]
+set core_box [$block getCoreArea]
+foreach lane {0 1} {
+    set low  ""
+    set high ""
+    foreach port [$block getBTerms] {
+        if {![regexp {^fr_(valid|stream|start|exp|i|q)\[(\d+)\]$} [$port getName] -> field bit]} {
+            continue
+        }
+        set width [dict get {valid 1 stream 2 start 1 exp 4 i 16 q 16} $field]
+        if {$bit / $width != $lane} {
+            continue
+        }
+        set box [$port getBBox]
+        if {$low eq "" || [$box yMin] < $low} {
+            set low [$box yMin]
+        }
+        if {$high eq "" || [$box yMax] > $high} {
+            set high [$box yMax]
+        }
+    }
+    set region [odb::dbRegion_create $block fft_return_$lane]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {[$core_box xMax] - $fence_width}] [expr {$low - $fence_margin}] \
+        [$core_box xMax] [expr {$high + $fence_margin}]
+    set group [odb::dbGroup_create $region fft_return_$lane]
+    set fenced 0
+    foreach inst [$block getInsts] {
+        if {[string first "g_lane\[$lane\].u_compensator.in_" [string map {\\ {}} [$inst getName]]] == 0} {
+            $group addInst $inst
+            incr fenced
+        }
+    }
+    puts [format "fence: lane %d, %d return registers at the east edge, y %.1f to %.1f um" \
+        $lane $fenced [expr {$low / double($micron)}] [expr {$high / double($micron)}]]
+}
+
+# --------------------------------------------------------------------
 # Records
 # --------------------------------------------------------------------
 

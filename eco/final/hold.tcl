@@ -1,0 +1,101 @@
+# ====================================================================
+# hold.tcl   Hold to margin on the rerouted final layout
+# ====================================================================
+
+source flow/libraries.tcl
+
+set out $::env(STAGE_OUT)
+file mkdir $out
+
+read_db $::env(STAGE_IN)
+set ::clock_tree_built 1
+read_sdc constraints/rxw_func.sdc
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+proc annotate {spef} {
+    global platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
+proc figures {} {
+    list [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]
+}
+
+proc hold_buffers {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        incr count [string match hold* [$inst getName]]
+    }
+    return $count
+}
+
+annotate $out/before.spef
+file delete $out/before.spef
+set before [figures]
+set buffers_before [hold_buffers]
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out/hold_before.rpt
+
+# --------------------------------------------------------------------
+# SRAM inputs
+# --------------------------------------------------------------------
+
+# Sign-off reads the hold of the SRAM inputs about 4 ps below this
+# extraction, most of it on the pocket buffers' long wires to the SRAM
+# clock pins, while ports and registers agree within 0.5 ps. The SRAM
+# clock pins therefore carry that much more hold uncertainty here; the
+# sign-off constraints stay as they are.
+set sram_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend sram_clocks [get_pins [$inst getName]/clk]
+    }
+}
+set_clock_uncertainty -hold [expr {8.0 + $::env(SRAM_HOLD_EXTRA)}] $sram_clocks
+
+# --------------------------------------------------------------------
+# Repair to margin
+# --------------------------------------------------------------------
+
+# The first repair's buffers and their new wires leave endpoints below
+# the margin, though none below zero; this round restores it on the
+# rerouted wires.
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+detailed_route \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
+    -output_drc           $out/drc.rpt
+
+source flow/fill.tcl
+check_placement -verbose
+
+# --------------------------------------------------------------------
+# Figures
+# --------------------------------------------------------------------
+
+annotate $out/after.spef
+file delete $out/after.spef
+set after [figures]
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out/hold.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $out/setup.rpt
+
+set summary [open $out/summary.txt w]
+puts $summary [format "%-14s %10s %10s" "" before after]
+foreach name {setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps} first $before last $after {
+    puts $summary [format "%-14s %10.1f %10.1f" $name $first $last]
+}
+puts $summary [format "%-14s %10d %10d" hold_buffers $buffers_before [hold_buffers]]
+close $summary
+
+write_db  $out/rxw.odb
+write_def $out/rxw.def
+write_verilog $out/rxw.v
