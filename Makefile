@@ -225,6 +225,7 @@ FINAL_RTL     := $(addprefix $(FINAL_SRC)/,$(RTL))
 FINAL_PATCHES := $(sort $(wildcard eco/final/*.patch))
 FINAL_SOURCES := $(RTL) $(sort $(wildcard tb/* model/*.py tests/cases/*.hex))
 FINAL_MAKE     = FLOORPLAN_START=$(FINAL_FLOW)/start FLOORPLAN_BASE=$(BASE_BUILD)/floorplan \
+                 UTILIZATION_LIMIT=$(FINAL_UTILIZATION) \
                  $(MAKE) BUILD=$(FINAL_FLOW) CHECKS=$(FINAL)/checks CONFIG=signoff/rxw_final.toml RTL="$(FINAL_RTL)" \
                  FLOORPLAN_SCRIPT=eco/final/floorplan.tcl FINISH_FROM=hold \
                  FLOORPLAN_INPUTS="eco/final/floorplan.tcl $(FINAL_FLOW)/start/rxw.odb"
@@ -258,8 +259,8 @@ final-synth: final-sources
 	$(FINAL_MAKE) synth
 
 # Hold round of the final revision, between the repair and the finish
-$(FINAL_FLOW)/stamps/hold: $(FINAL_FLOW)/eco/rxw.odb flow/libraries.tcl flow/fill.tcl eco/final/hold.tcl $(SDC) FORCE
-	$(call stamp,HOLD_MARGIN SRAM_HOLD_EXTRA MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+$(FINAL_FLOW)/stamps/hold: $(FINAL_FLOW)/eco/rxw.odb flow/libraries.tcl flow/fill.tcl eco/final/hold.tcl eco/final/settings.mk $(SDC) FORCE
+	$(call stamp,HOLD_MARGIN SRAM_HOLD_EXTRA PORT_HOLD_EXTRA MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
 
 $(FINAL_FLOW)/hold/rxw.odb: $(FINAL_FLOW)/stamps/hold
 	mkdir -p $(@D)

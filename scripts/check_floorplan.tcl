@@ -92,9 +92,19 @@ set synthesized [dict get $outline cell_area_um2]
 set by_cells    [expr {100.0 * $synthesized / ($core_area - $macro_area)}]
 set by_both     [expr {100.0 * ($synthesized + $macro_area) / $core_area}]
 set measured    [expr {$::env(UTILIZATION_READING) eq "cells" ? $by_cells : $by_both}]
-verdict utilization [expr {abs($measured - $::env(UTILIZATION)) <= 1.0}] \
-    [format "%.1f%% by cells over core less macros, %.1f%% by cells and macros; target %s%% by %s" \
-        $by_cells $by_both $::env(UTILIZATION) $::env(UTILIZATION_READING)]
+set readings    [format "%.1f%% by cells over core less macros, %.1f%% by cells and macros" $by_cells $by_both]
+
+# An outline sized by this netlist is held to its target. A netlist
+# placed in an outline frozen on another is held to at most the figure
+# that the specification expects of it.
+if {[info exists ::env(UTILIZATION_LIMIT)] && $::env(UTILIZATION_LIMIT) ne ""} {
+    verdict utilization [expr {$measured <= $::env(UTILIZATION_LIMIT) + 1.0}] \
+        [format "%s; at most about %s%% by %s in the frozen outline" \
+            $readings $::env(UTILIZATION_LIMIT) $::env(UTILIZATION_READING)]
+} else {
+    verdict utilization [expr {abs($measured - $::env(UTILIZATION)) <= 1.0}] \
+        [format "%s; target %s%% by %s" $readings $::env(UTILIZATION) $::env(UTILIZATION_READING)]
+}
 
 # Spare room for the final revision in each logic region.
 set file [open $records/spare_regions.txt]

@@ -43,11 +43,11 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >
 # SRAM inputs
 # --------------------------------------------------------------------
 
-# Sign-off reads the hold of the SRAM inputs about 4 ps below this
-# extraction, most of it on the pocket buffers' long wires to the SRAM
-# clock pins, while ports and registers agree within 0.5 ps. The SRAM
-# clock pins therefore carry that much more hold uncertainty here; the
-# sign-off constraints stay as they are.
+# Sign-off reads the hold of the SRAM inputs 3.8 to 8.1 ps below this
+# extraction, most of it in the delay of the pocket buffers that drive
+# the long wires to the SRAM clock pins. The SRAM clock pins therefore
+# carry more hold uncertainty here; the sign-off constraints stay as
+# they are.
 set sram_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -55,6 +55,16 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 set_clock_uncertainty -hold [expr {8.0 + $::env(SRAM_HOLD_EXTRA)}] $sram_clocks
+
+# --------------------------------------------------------------------
+# Data inputs of the core clock
+# --------------------------------------------------------------------
+
+# Port budgets count from a register near the mean clock arrival, and
+# sign-off picks another one than the flow does. It read the hold of
+# the FFT return inputs about 4 ps below the flow, so the front-end and
+# FFT return inputs arrive that much sooner here.
+set_input_delay {*}$core_reference -min [expr {-$::env(PORT_HOLD_EXTRA)}] [get_ports {fe_* fr_*}]
 
 # --------------------------------------------------------------------
 # Repair to margin
