@@ -217,7 +217,9 @@ module four_state_tb;
     repeat (10) @(posedge reg_clk);
 
     register_access(0, 12'h000, 'x, data);
-    if (data !== 32'h52585701) fail($sformatf("ID reads %h", data));
+    // Either revision; each revision's bench checks its own field.
+    if ($isunknown(data) || data[31:8] !== 24'h525857 || !(data[7:0] inside {8'h01, 8'h02}))
+      fail($sformatf("ID reads %h", data));
     register_access(1, 12'h004, SUBCARRIERS / 12, data);
 
     send_symbols();

@@ -40,6 +40,93 @@ set buffers_before [hold_buffers]
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out/hold_before.rpt
 
 # --------------------------------------------------------------------
+# Drivers of slow clock-tree pins
+# --------------------------------------------------------------------
+
+# The repair's rerouting can lengthen a clock net, as it left one ring
+# clock gate of the final revision at 63.5 ps. As in the repair stage,
+# each driver whose tree loads see more than 55 ps takes the next larger
+# buffer, and this round's rerouting wires it.
+set larger_buffer {
+    BUFx8_ASAP7_75t_L   BUFx12_ASAP7_75t_L
+    BUFx12_ASAP7_75t_L  BUFx16f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}
+set resized 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set worst  0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        if {![regexp {^(BUF|ICG|CKINV|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            continue
+        }
+        set pin   [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$driver eq "" || $worst <= 55.0} {
+        continue
+    }
+    set master [[$driver getMaster] getName]
+    if {[dict exists $larger_buffer $master]} {
+        $driver swapMaster [[ord::get_db] findMaster [dict get $larger_buffer $master]]
+        puts [format "hold: %s from %s for %.1f ps at its tree loads" [$driver getName] $master $worst]
+        incr resized
+    }
+}
+puts "hold: $resized clock drivers resized"
+
+# --------------------------------------------------------------------
+# Clock gates at the far end of a leaf net
+# --------------------------------------------------------------------
+
+# A larger driver does not help a clock gate at the far end of a long
+# leaf net, where the wire sets the slew: one ring gate of the final
+# revision kept 61.4 ps with the largest buffer. A buffer midway then
+# drives such a gate alone.
+set split 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            continue
+        }
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set pin  [get_pins $name]
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew <= 58.0} {
+            continue
+        }
+        set from [$driver getBBox]
+        set to   [[$iterm getInst] getBBox]
+        set x    [expr {([$from xMin] + [$to xMin]) / 2000.0}]
+        set y    [expr {([$from yMin] + [$to yMin]) / 2000.0}]
+        insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pin -location [list $x $y] \
+            -buffer_name clock_split -net_name clock_split
+        puts [format "hold: %s at %.1f ps driven by a buffer at %.1f %.1f um" $name $slew $x $y]
+        incr split
+    }
+}
+puts "hold: $split clock gates split off"
+
+# --------------------------------------------------------------------
 # SRAM inputs
 # --------------------------------------------------------------------
 
