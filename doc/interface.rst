@@ -370,7 +370,7 @@ leaves on ``ce`` (section 6.4):
 
 .. code-block:: text
 
-    pw[k] = ce_i[k]^2 + ce_q[k]^2                      (31 bits, unsigned)
+    pw[k] = ce_i[k]^2 + ce_q[k]^2                      (32 bits, unsigned)
     Q[p]  = ( pw[12p] + ... + pw[12p+11] ) >> 8        for PRB p = 0 .. NPRB-1
 
 Because ``ce[k]`` is taken after the exponent compensation, the PRB powers have
@@ -391,6 +391,13 @@ For the first symbol of a slot ``A[p] = Q[p]`` and ``T`` is the sum of its
 ``Q[p]``. For each later symbol of the slot ``A[p] = min(A[p] + Q[p], 2^32 - 1)``
 and ``T`` adds its ``Q[p]`` without saturation.
 
+``SLOT_LEN`` is read for each returned symbol when its ``ce[0]`` leaves, and the
+symbol completes the slot if the slot then holds at least ``SLOT_LEN`` symbols.
+A write in mid-slot therefore applies from the next symbol of each stream whose
+``ce[0]`` leaves after it. A value above the number of symbols already in the
+slot lengthens the slot. A value at or below that number ends the slot with
+the next returned symbol, whose decision covers all of the slot's symbols.
+
 7.3 Decision
 ------------
 
@@ -409,6 +416,17 @@ Because the decision needs the FFT's return of the slot's last symbol, the first
 symbol that it reaches is the first whose ``fe_start`` is accepted after it
 (section 5.1), which is the second symbol after the slot when the FFT latency
 is below about 10,000 cycles.
+
+Every slot makes its decision while ``NPRB`` keeps the value of the stream's
+last slot that made one. After a write that lowers ``NPRB``, a slot whose last
+subcarrier leaves on ``ce`` less than ``14 * ceil(NPRB / 4) + 40`` cycles after
+that of the stream's last slot that made a decision, with ``NPRB`` that slot's
+value, may make none. That slot is then still being evaluated, one word every
+4 cycles, in turn with the lane's other streams and after the accumulations'
+reads and writes, at most two in 12 cycles, and the next slot overwrites the
+accumulators before they could be read. A slot that makes no
+decision leaves the stream's last decision and the decision count as they
+were. A slot that ends later always makes its decision.
 
 8 Resets
 ========

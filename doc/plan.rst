@@ -216,12 +216,15 @@ must stay within 3% per rail. Sign-off adds 1.5 mW per 256x128 and 0.5 mW per
 6.4 RTL freeze and frozen outline
 ---------------------------------
 
-The RTL is frozen at commit c8dd8a6, the last that changes ``rtl/``. Its
-netlist has 83,892 cells, of which 18,780 are registers, and 12,824 um2 of
-standard cells before scan. It starts at 53.9% by the target reading
-(standard cells over the core less the macros) and at 84.2% by the other
-(standard cells and macros over the core). The frozen outline is given in
-the table below.
+The RTL was frozen at commit c8dd8a6, with a netlist of 83,892 cells, of
+which 18,780 were registers, and 12,824 um2 of standard cells before scan. It
+started at 53.9% by the target reading (standard cells over the core less the
+macros) and at 84.2% by the other (standard cells and macros over the core).
+The frozen outline is given in the table below. One change followed the
+freeze: the detector no longer queues a slot that ends while the stream's
+previous slot is still being evaluated, which could lose a PRB or a slot
+after ``NPRB`` was lowered (review items B1 and B2). Its netlist has 83,938
+cells, of which 18,774 are registers, and the same 12,824 um2 and readings.
 
 ==========  ======================  ============
 Item        Size                    Area
@@ -232,8 +235,8 @@ die         302.508 x 233.280 um    70,569 um2
 
 The layout settings fix the core at this size, so that a later netlist is
 placed in it rather than sized from its own area, and pins, macros and grid
-follow from the outline. A draft of the final revision starts at 55.0% in it
-and routes there with positive sign-off slack (run ``final_draft_route``).
+follow from the outline. The final revision starts at 55.2% in it and is
+implemented in the base's floorplan database (``eco/final``).
 
 7 Timing budgets
 ================

@@ -541,7 +541,6 @@ module rxw_detector (
     // ================================================================
 
     reg  [2:0]   sweep_active;
-    reg  [2:0]   sweep_queued;
     reg  [26:0]  queued_nprb;
     reg  [122:0] total_final;
     reg  [2:0]   sweep_product;
@@ -815,27 +814,27 @@ module rxw_detector (
 
             // A slot's sweep starts with its final write, which the
             // interlock holds until the previous sweep has passed it.
+            // With NPRB lowered, a short slot can end while the previous,
+            // longer sweep still reads. It makes no decision, because the
+            // next slot overwrites its words before they could be read,
+            // and holding that slot back would stall the stream's pending
+            // entry past the next PRB.
             wire finish_write;
             wire start;
 
             assign finish_write = due_here & pending_final[t];
-            assign start        = (finish_write | sweep_queued[t]) & ~sweep_active[t];
+            assign start        = finish_write & ~sweep_active[t];
 
             always @(posedge clk) begin
                 if (!rst_n) begin
                     sweep_active[t]  <= 1'b0;
-                    sweep_queued[t]  <= 1'b0;
                     sweep_product[t] <= 1'b0;
                     sweep_drain[t]   <= 1'b0;
                 end else begin
                     if (start) begin
                         sweep_active[t]  <= 1'b1;
-                        sweep_queued[t]  <= 1'b0;
                         sweep_product[t] <= 1'b1;
                     end else begin
-                        if (finish_write) begin
-                            sweep_queued[t] <= 1'b1;
-                        end
                         if (product_issue & product_pick[t]) begin
                             sweep_product[t] <= 1'b0;
                         end
