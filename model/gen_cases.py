@@ -142,9 +142,12 @@ def comp_cases(sets):
 # Detector cases
 # --------------------------------------------------------------------
 
-# A symbol may carry its own SLOT_LEN, the value when it leaves.
+# A symbol may carry its own SLOT_LEN, the value when it leaves. Symbols
+# return back to back unless one gives its own NPRB, the cycle in which
+# its last subcarrier leaves, and whether a slot that may keep the last
+# decision does so.
 DETECT_CASES = [
-    # slot  margin thresholds        nprb  symbols (key, fr mode, long[, slot])
+    # slot  margin thresholds        nprb  symbols (key, fr mode, long[, slot[, nprb, end, skip]])
     (3, 0x20, [4, 16, 48, 96], 264, [(0xC6374859, m.FR_INTERFERER, 1),
                                      (0xD748596A, m.FR_INTERFERER, 0),
                                      (0xE8596A7B, m.FR_INTERFERER, 0)]),
@@ -159,7 +162,49 @@ DETECT_CASES = [
                                  (0x71E2F304, m.FR_HALF, 0, 2)]),
     (2, 0x20, [2, 4, 6, 8], 24, [(0x82F30415, m.FR_CORNER, 1),
                                  (0x93041526, m.FR_CORNER, 0)]),
+    # NPRB falls from 264: a skipped slot keeps the last decision and
+    # leaves its PRB in the accumulators
+    (1, 0x20, [1, 2, 3, 4], 264, [(0xA4152637, m.FR_INTERFERER, 1, 1, 264, 3168, False),
+                                  (0xB5263748, m.FR_INTERFERER, 0, 1, 1, 3180, True)]),
+    # the slot after a skipped one decides from its own PRB
+    (1, 0x20, [1, 2, 3, 4], 264, [(0xC6374859, m.FR_INTERFERER, 1, 1, 264, 3168, False),
+                                  (0xD748596A, m.FR_FULL, 0, 1, 1, 3461, True),
+                                  (0xE8596A7B, m.FR_INTERFERER, 0, 1, 1, 3473, False)]),
+    # Both short slots fall in the full band's window of 964 cycles, so
+    # the second may make none either. At the window's end it decides.
+    (1, 0x20, [1, 2, 3, 4], 264, [(0xF96A7B8C, m.FR_INTERFERER, 1, 1, 264, 3168, False),
+                                  (0x0A7B8C9D, m.FR_FULL, 0, 1, 1, 3180, True),
+                                  (0x1B8C9DAE, m.FR_INTERFERER, 0, 1, 1, 4131, True)]),
+    (1, 0x20, [1, 2, 3, 4], 264, [(0x2C9DAEBF, m.FR_INTERFERER, 1, 1, 264, 3168, False),
+                                  (0x3DAEBFC0, m.FR_FULL, 0, 1, 1, 3180, True),
+                                  (0x4EBFC0D1, m.FR_INTERFERER, 0, 1, 1, 4132, False)]),
+    # a short slot that decided takes over the window, so the next one
+    # at the same NPRB must decide
+    (1, 0x20, [1, 2, 3, 4], 264, [(0x5FC0D1E2, m.FR_INTERFERER, 1, 1, 264, 3168, False),
+                                  (0x60D1E2F3, m.FR_FULL, 0, 1, 1, 3468, False),
+                                  (0x71E2F304, m.FR_INTERFERER, 0, 1, 1, 3480, False)]),
+    # NPRB rises after a skipped slot but stays below the full band's
+    (1, 0x20, [1, 2, 3, 4], 264, [(0x82F30415, m.FR_INTERFERER, 1, 1, 264, 3168, False),
+                                  (0x93041526, m.FR_FULL, 0, 1, 12, 3312, True),
+                                  (0xA4152637, m.FR_INTERFERER, 0, 1, 24, 3600, True)]),
+    # the window of a 24-PRB slot is 124 cycles
+    (1, 0x20, [1, 2, 3, 4], 24, [(0xB5263748, m.FR_INTERFERER, 1, 1, 24, 288, False),
+                                 (0xC6374859, m.FR_FULL, 0, 1, 4, 411, True)]),
+    (1, 0x20, [1, 2, 3, 4], 24, [(0xD748596A, m.FR_INTERFERER, 1, 1, 24, 288, False),
+                                 (0xE8596A7B, m.FR_FULL, 0, 1, 4, 412, False)]),
 ]
+
+
+def detect_symbols(slot_len, nprb, symbols):
+    end = 0
+    for key, mode, long_flag, *own in symbols:
+        own_slot = own[0] if own else slot_len
+        if len(own) > 1:
+            own_nprb, end, skip = own[1:]
+        else:
+            own_nprb, skip = nprb, False
+            end += 12 * nprb
+        yield key, mode, long_flag, own_slot, own_nprb, end, skip
 
 
 def detect_cases():
@@ -167,14 +212,14 @@ def detect_cases():
     for slot_len, margin, thresholds, nprb, symbols in DETECT_CASES:
         detector = m.StreamDetector()
         decided = False
-        for key, mode, long_flag, *own in symbols:
-            values = [m.fr_sample(mode, key, k) for k in range(12 * nprb)]
-            decided = detector.returned(long_flag, values, nprb, own[0] if own else slot_len, margin, thresholds)
-        assert decided
+        rows = []
+        for key, mode, long_flag, own_slot, own_nprb, end, skip in detect_symbols(slot_len, nprb, symbols):
+            values = [m.fr_sample(mode, key, k) for k in range(12 * own_nprb)]
+            decided = detector.returned(long_flag, values, own_nprb, own_slot, margin, thresholds, end, skip)
+            rows += [key, mode, long_flag, own_slot, own_nprb, end, int(detector.optional), int(skip)]
+        assert decided or detector.optional
         prbs = sorted(set([0, 1, 2, 3, 4, 7, nprb - 1]))
-        words += [slot_len, margin] + thresholds + [nprb, len(symbols)]
-        for key, mode, long_flag, *own in symbols:
-            words += [key, mode, long_flag, own[0] if own else slot_len]
+        words += [slot_len, margin] + thresholds + [len(symbols)] + rows
         words += [detector.status(), detector.total & m.MASK32, detector.total >> 32, len(prbs)]
         for p in prbs:
             words += [p, detector.accumulators[p]]

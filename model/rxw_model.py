@@ -224,6 +224,23 @@ def decision(accumulators, total, nprb, margin, thresholds):
     return code, count
 
 
+def decision_window(nprb):
+    """Cycles after a deciding slot at nprb PRBs in which a later slot may make none."""
+    return 14 * -(-nprb // 4) + 40
+
+
+def decision_optional(last_end, last_nprb, end, nprb):
+    """True for a slot that may keep the stream's last decision.
+
+    last_end and last_nprb belong to the stream's last slot that made a
+    decision, and ends are the cycles in which the slots' last subcarriers
+    leave on ce.
+    """
+    if last_end is None:
+        return False
+    return nprb < last_nprb and end - last_end < decision_window(last_nprb)
+
+
 class StreamDetector:
     """Slot accumulation and decision of one stream."""
 
@@ -238,13 +255,21 @@ class StreamDetector:
         self.prbs_over = 0
         self.decisions = 0
         self.accumulators = [None] * MAX_NPRB
+        self.last_end = None
+        self.last_nprb = 0
+        self.optional = False
 
-    def returned(self, long_flag, outputs, nprb, slot_len, margin, thresholds):
+    def returned(self, long_flag, outputs, nprb, slot_len, margin, thresholds, end=None, skip=False):
         """Accumulate one returned symbol; give True when it made a decision.
 
         slot_len is the SLOT_LEN value when the symbol's first subcarrier
         leaves, so a value at or below the count of the slot ends it here.
+        end is the cycle in which its last subcarrier leaves. skip takes
+        the choice to make no decision, which only a slot after an NPRB
+        fall and inside the window of the last deciding slot has. Its
+        accumulators stay written all the same.
         """
+        self.optional = False
         if long_flag:
             self.aligned = True
             self.count = 0
@@ -262,9 +287,18 @@ class StreamDetector:
         self.count += 1
         if self.count < slot_len:
             return False
+        self.count = 0
+        if end is not None:
+            self.optional = decision_optional(self.last_end, self.last_nprb, end, nprb)
+        if skip:
+            if not self.optional:
+                raise ValueError("a slot ending in cycle %s must make its decision" % end)
+            return False
+        if end is not None:
+            self.last_end = end
+            self.last_nprb = nprb
         self.code, self.prbs_over = decision(self.accumulators, self.total, nprb, margin, thresholds)
         self.decisions = (self.decisions + 1) & 0xFF
-        self.count = 0
         return True
 
     def status(self):

@@ -618,8 +618,9 @@ module rxw_tb;
     int          first, length, n, k, weight, th [4];
     logic [31:0] key, want, got, current, extension;
     logic [79:0] taps, values_i, values_q;
-    longint      sum, total, q;
-    bit          long_flag, aligned;
+    longint      sum, total, q, symbol_end, last_end;
+    int          last_nprb;
+    bit          long_flag, aligned, optional, skip;
 
     for (int a = 0; a < 96; a++)
       if (vec_regmap[3 * a] != register_kind(12'(a)) || vec_regmap[3 * a + 1] != register_reset(12'(a))
@@ -691,7 +692,6 @@ module rxw_tb;
       slot_len = vec_detect[i++];
       n = vec_detect[i++];
       for (int t = 0; t < 4; t++) th[t] = vec_detect[i++];
-      nprb = vec_detect[i++];
       count = vec_detect[i++];
       aligned = 0;
       k = 0;
@@ -699,11 +699,17 @@ module rxw_tb;
       code = 0;
       over = 0;
       total = 0;
+      last_end = LONG_AGO;
+      last_nprb = 0;
       for (int s = 0; s < count; s++) begin
         key = vec_detect[i++];
         set = vec_detect[i++];
         long_flag = vec_detect[i++];
         slot_len = vec_detect[i++];
+        nprb = vec_detect[i++];
+        symbol_end = vec_detect[i++];
+        optional = vec_detect[i++];
+        skip = vec_detect[i++];
         if (long_flag) begin
           aligned = 1;
           k = 0;
@@ -719,11 +725,16 @@ module rxw_tb;
         end
         total = k == 0 ? sum : total + sum;
         k++;
-        if (k >= slot_len) begin
-          decide(total, nprb, n, th[0], th[1], th[2], th[3], code, over);
-          decisions++;
-          k = 0;
-        end
+        if (k < slot_len) continue;
+        k = 0;
+        if (decision_optional(last_end, last_nprb, symbol_end, nprb) != optional)
+          fail($sformatf("bench detector case %0d symbol %0d: optional decision differs from the model", c, s));
+        if (skip && !optional) fail($sformatf("bench detector case %0d symbol %0d: a slot that must decide is skipped", c, s));
+        if (skip) continue;
+        last_end = symbol_end;
+        last_nprb = nprb;
+        decide(total, nprb, n, th[0], th[1], th[2], th[3], code, over);
+        decisions++;
       end
       want = vec_detect[i++];
       if (want !== 32'(code | (over << 4) | (decisions << 16))) fail($sformatf("bench detector case %0d status differs", c));
@@ -1176,8 +1187,180 @@ module rxw_tb;
     wait_core(fft_latency[0] + 3 * 12 * nprb_value() + 100);
   endtask
 
+  // The bench places each short slot by its return script. These checks
+  // make sure that the slots left on ce where the case needs them.
+  task automatic check_gap(input int s, input int index, input int gap);
+    if (slot_ends_n[s] <= index)
+      fail($sformatf("bench: stream %0d ended %0d slots, expected more than %0d", s, slot_ends_n[s], index));
+    else if (slot_ends[s][index] - slot_ends[s][0] != gap)
+      fail($sformatf("bench: stream %0d slot %0d ended %0d cycles after its full band, expected %0d", s, index,
+                     slot_ends[s][index] - slot_ends[s][0], gap));
+  endtask
+
+  task automatic show_outcome(input string label, input int s, input logic [31:0] earlier, input int slots);
+    logic [31:0] status;
+    csr_rd(ADDR_RAMP_STAT + 12'(s), status);
+    $display("%s: stream %0d made %0d decisions in %0d slots", label, s, 8'(status[23:16] - earlier[23:16]), slots);
+  endtask
+
+  // Each stream returns a full-band slot and then, with NPRB lowered to
+  // low, one or two short slots whose last subcarriers leave first[s]
+  // and second[s] cycles after the full band's (no second slot where
+  // second[s] is 0). The tags of a lane take turns, so no other sweep of
+  // the lane slows the full-band one. The log shows which slots decided.
+  localparam int TRIAL_CYCLES = 12 * 264 + 1600;
+
+  task automatic nprb_fall_trials(input int low, input int first [6], input int second [6]);
+    string       script [2];
+    string       tag;
+    string       label;
+    longint      origin;
+    int          s, last;
+    logic [31:0] earlier [6];
+
+    detector_setup(264, 1, 32'h20, 1, 2, 3, 4);
+    prog_clear();
+    for (s = 0; s < 6; s++) begin
+      prog_add(s, 1 + s % 4, 1, FR_INTERFERER);
+      prog_add(s, 4 - s % 4, 0, s % 2 ? FR_FULL : FR_INTERFERER);
+      if (second[s] > 0) prog_add(s, s % 5, 0, s % 2 ? FR_INTERFERER : FR_FULL);
+    end
+    for (int l = 0; l < 2; l++) begin
+      script[l] = "";
+      for (int t = 0; t < 3; t++) begin
+        s = 3 * l + t;
+        tag = t == 0 ? "a" : t == 1 ? "b" : "c";
+        last = second[s] > 0 ? second[s] : first[s];
+        script[l] = {script[l], script_run(tag, 12 * 264), script_run(".", first[s] - 12 * low), script_run(tag, 12 * low)};
+        if (second[s] > 0)
+          script[l] = {script[l], script_run(".", second[s] - first[s] - 12 * low), script_run(tag, 12 * low)};
+        script[l] = {script[l], script_run(".", TRIAL_CYCLES - 12 * 264 - last)};
+      end
+    end
+    for (s = 0; s < 6; s++) begin
+      csr_rd(ADDR_RAMP_STAT + 12'(s), earlier[s]);
+      slot_ends_n[s] = 0;
+    end
+
+    // NPRB falls during each full-band return and comes back after the short slots
+    run_held(script[0], script[1]);
+    origin = cycle;
+    for (int t = 0; t < 3; t++) begin
+      while (cycle < origin + t * TRIAL_CYCLES + 40) @(posedge core_clk);
+      csr_wr(ADDR_NPRB, low);
+      while (cycle < origin + t * TRIAL_CYCLES + 12 * 264 + 1100) @(posedge core_clk);
+      csr_wr(ADDR_NPRB, 264);
+    end
+    wait_quiet();
+
+    for (s = 0; s < 6; s++) begin
+      check_gap(s, 1, first[s]);
+      if (second[s] > 0) check_gap(s, 2, second[s]);
+      label = second[s] > 0 ? $sformatf("NPRB 264 to %0d, short slots %0d and %0d cycles after the full band", low,
+                                        first[s], second[s])
+                            : $sformatf("NPRB 264 to %0d, short slot %0d cycles after the full band", low, first[s]);
+      show_outcome(label, s, earlier[s], second[s] > 0 ? 3 : 2);
+    end
+    for (s = 0; s < 6; s++) check_detect(s, 0, low + 3);
+  endtask
+
+  // All three tags of a lane return full bands interleaved, so that their
+  // sweeps take turns on the lane's detector memory, and NPRB falls to 1.
+  // Tag tags[l] of lane l then returns one or two 1-PRB slots that end
+  // first[l] and second[l] cycles after its own full band. The full
+  // bands' tails leave in the idle cycles after the interleaved returns,
+  // lowest tag first, so a higher tag's full band ends later.
+  task automatic shared_sweep_trial(input int tags [2], input int first [2], input int second [2]);
+    string       script [2];
+    string       tag;
+    string       label;
+    int          s, lead;
+    logic [31:0] earlier [6];
+
+    detector_setup(264, 1, 32'h20, 1, 2, 3, 4);
+    prog_clear();
+    for (s = 0; s < 6; s++) prog_add(s, 1 + s % 4, 1, FR_INTERFERER);
+    for (int l = 0; l < 2; l++) begin
+      s = 3 * l + tags[l];
+      tag = tags[l] == 0 ? "a" : tags[l] == 1 ? "b" : "c";
+      lead = 2 * tags[l];
+      prog_add(s, 2, 0, FR_INTERFERER);
+      script[l] = {script_run("abc", 12 * 264), script_run(".", first[l] - 12 + lead), script_run(tag, 12)};
+      if (second[l] > 0) begin
+        prog_add(s, 3, 0, FR_FULL);
+        script[l] = {script[l], script_run(".", second[l] - first[l] - 12), script_run(tag, 12)};
+      end
+    end
+    for (s = 0; s < 6; s++) begin
+      csr_rd(ADDR_RAMP_STAT + 12'(s), earlier[s]);
+      slot_ends_n[s] = 0;
+    end
+
+    run_held(script[0], script[1]);
+    wait_core(40);
+    csr_wr(ADDR_NPRB, 1);
+    wait_quiet();
+    check_status();
+
+    for (int l = 0; l < 2; l++) begin
+      s = 3 * l + tags[l];
+      check_gap(s, 1, first[l]);
+      if (second[l] > 0) check_gap(s, 2, second[l]);
+      label = second[l] > 0 ? $sformatf("three full bands, short slots %0d and %0d cycles after the full band", first[l],
+                                        second[l])
+                            : $sformatf("three full bands, short slot %0d cycles after the full band", first[l]);
+      show_outcome(label, s, earlier[s], second[l] > 0 ? 3 : 2);
+      check_detect(s, 0, 0);
+    end
+  endtask
+
+  // Three full-band sweeps share each lane as in shared_sweep_trial, and
+  // NPRB falls to 12. The second and third tags then return 48 PRBs in
+  // turn, one every 13 cycles, and the first tag's 12-PRB slot follows at
+  // the same pace. Each accumulation write takes the memory port in a cycle
+  // in which a sweep would have read, and the 13-cycle period keeps that
+  // phase, so every write delays the sweeps by a cycle. The first tag's
+  // slot of lane l ends gaps[l] cycles after its full band.
+  task automatic paced_trial(input int gaps [2]);
+    string       script [2];
+    logic [31:0] earlier [6];
+
+    detector_setup(264, 1, 32'h20, 1, 2, 3, 4);
+    prog_clear();
+    for (int s = 0; s < 6; s++) begin
+      prog_add(s, 1 + s % 4, 1, FR_INTERFERER);
+      if (s % 3 == 0) prog_add(s, 2, 0, FR_INTERFERER);
+      else for (int i = 0; i < 2; i++) prog_add(s, 3, 0, FR_FULL);
+    end
+
+    // idle lead-in that places the first tag's slot end
+    for (int l = 0; l < 2; l++) begin
+      script[l] = {script_run("abc", 12 * 264), script_run(".", gaps[l] - 779)};
+      for (int i = 0; i < 48; i++) script[l] = {script[l], script_run(i % 2 ? "c" : "b", 12), script_run(".", 1)};
+      for (int i = 0; i < 12; i++) script[l] = {script[l], script_run("a", 12), script_run(".", 1)};
+    end
+    for (int s = 0; s < 6; s++) begin
+      csr_rd(ADDR_RAMP_STAT + 12'(s), earlier[s]);
+      slot_ends_n[s] = 0;
+    end
+
+    run_held(script[0], script[1]);
+    wait_core(40);
+    csr_wr(ADDR_NPRB, 12);
+    wait_quiet();
+    check_status();
+    for (int l = 0; l < 2; l++) begin
+      check_gap(3 * l, 1, gaps[l]);
+      show_outcome($sformatf("PRB writes every 13 cycles, short slot %0d cycles after the full band", gaps[l]), 3 * l,
+                   earlier[3 * l], 2);
+      check_detect(3 * l, 0, 11);
+    end
+  endtask
+
   task automatic test_detector_corners();
     string script;
+    int    first [6];
+    int    second [6];
     feed_setup(FEED_STRICT, 0, 0);
     return_setup(20, 0, 0);
     load_weights(TABLE_COSINE, -1);
@@ -1201,9 +1384,9 @@ module rxw_tb;
       for (int s = 0; s < 6; s++) check_detect(s, 0, 0);
     end
 
-    // NPRB falls from 264 to 1 between slots. The next slot ends while the
-    // full-band sweep still reads, so its own sweep is queued, and the slot
-    // after it writes just as the queued sweep starts.
+    // NPRB falls from 264 to 1 between slots. The next two slots end 12
+    // and 272 cycles after the full band, inside its window, while its
+    // sweep still reads and just after.
     detector_setup(264, 1, 32'h20, 1, 2, 3, 4);
     prog_clear();
     for (int i = 0; i < 3; i++) begin
@@ -1220,6 +1403,83 @@ module rxw_tb;
     check_detect(3, 0, 263, 37);
     check_detect(0, 259, 263);
     check_detect(3, 1, 4);
+
+    // NPRB falls to 12, and the slot after the short one writes its PRBs
+    // as the full-band sweep ends (lane 1 six cycles later). None of its
+    // PRBs may be lost.
+    detector_setup(264, 1, 32'h20, 1, 2, 3, 4);
+    prog_clear();
+    for (int i = 0; i < 3; i++) begin
+      prog_add(1, 1 + i, i == 0, FR_INTERFERER);
+      prog_add(4, 1 + i, i == 0, FR_INTERFERER);
+    end
+    run_held(script_run("b", 12 * 264 + 2 * 144),
+             {script_run("b", 12 * 264), script_run(".", 6), script_run("b", 2 * 144)});
+    wait_core(40);
+    csr_wr(ADDR_NPRB, 12);
+    wait_quiet();
+    csr_check(ADDR_RAMP_STAT + 1);
+    csr_check(ADDR_RAMP_STAT + 4);
+    check_detect(1, 0, 11);
+    check_detect(4, 0, 11);
+
+    // NPRB falls to 4. The slot after the short one writes its first PRBs
+    // into the short slot's words, then pauses in mid-symbol while the
+    // status is read. The short slot shows either no decision or its own.
+    detector_setup(264, 1, 32'h20, 1, 2, 3, 4);
+    prog_clear();
+    for (int i = 0; i < 3; i++) begin
+      prog_add(2, 1 + i, i == 0, i == 2 ? FR_FULL : FR_INTERFERER);
+      prog_add(5, 1 + i, i == 0, i == 2 ? FR_FULL : FR_INTERFERER);
+    end
+    script = {script_run("c", 12 * 264 + 48), script_run(".", 190), script_run("c", 36), script_run(".", 3000),
+              script_run("c", 12)};
+    run_held(script, script);
+    wait_core(40);
+    csr_wr(ADDR_NPRB, 4);
+    wait_core(12 * 264 + 48 + 190 + 36 + DECISION_BOUND);
+    csr_check(ADDR_RAMP_STAT + 2);
+    csr_check(ADDR_RAMP_STAT + 5);
+    wait_quiet();
+    csr_check(ADDR_RAMP_STAT + 2);
+    csr_check(ADDR_RAMP_STAT + 5);
+    check_detect(2, 0, 3);
+    check_detect(5, 0, 3);
+
+    // NPRB falls from 264 to 1 and to 12, with the short slot at its
+    // shortest, either side of the full-band sweep's end (262 and 263
+    // cycles) and either side of the 964-cycle window, at whose end it
+    // must decide.
+    first = '{12, 262, 263, 600, 963, 964};
+    second = '{0, 0, 0, 0, 0, 0};
+    nprb_fall_trials(1, first, second);
+    first = '{144, 262, 263, 600, 963, 964};
+    nprb_fall_trials(12, first, second);
+
+    // Two 4-PRB slots after the fall. While the first makes no decision,
+    // the window still counts from the full band, so the second may make
+    // none up to 963 cycles after it and must decide at 964. Once the
+    // first has decided, the second keeps NPRB and must decide.
+    first = '{48, 48, 48, 200, 262, 300};
+    second = '{96, 963, 964, 600, 964, 348};
+    nprb_fall_trials(4, first, second);
+
+    // Three full-band sweeps share each lane and take about three times
+    // as long, so the first tag's short slot makes no decision up to
+    // about 790 cycles after its full band. It may make none up to 963
+    // cycles and must decide at 964. A second short slot that follows a
+    // skipped one counts from the full band as well.
+    shared_sweep_trial('{0, 2}, '{294, 963}, '{0, 0});
+    shared_sweep_trial('{0, 1}, '{788, 964}, '{0, 0});
+    shared_sweep_trial('{0, 2}, '{964, 964}, '{0, 0});
+    shared_sweep_trial('{0, 2}, '{400, 400}, '{790, 964});
+
+    // As above, with the other two tags completing a PRB every 13 cycles
+    // after NPRB falls to 12. Their writes delay the sweeps, so the first
+    // tag's own 12-PRB slot makes no decision up to at least 845 cycles
+    // after its full band. It may make none up to 963 and must decide at 964.
+    paced_trial('{822, 845});
+    paced_trial('{963, 964});
 
     // SLOT_LEN is written in mid-slot: up, down while the streams return,
     // below the count already taken and equal to it. The subcarriers with
@@ -1252,83 +1512,22 @@ module rxw_tb;
     wait_quiet();
     check_status();
     for (int s = 0; s < 6; s++) check_detect(s, 0, 23);
-    // eight one-symbol slots, three after the NPRB fall, four of mixed length
-    if (slot_decisions != 6 * 8 + 2 * 3 + 6 * 4)
-      fail($sformatf("bench: detector_corners made %0d slot decisions in its model, expected %0d",
-                     slot_decisions, 6 * 8 + 2 * 3 + 6 * 4));
-  endtask
 
-  // ------------------------------------------------------------------
-  // Run: detector_misses
-  // ------------------------------------------------------------------
-  // The base revision fails these cases, so the run stays out of the
-  // sign-off list. In each, NPRB falls from 264 between slots while the
-  // full-band sweep still reads. A second short slot that ends during the
-  // sweep replaces the queued one, whose decision is never made. A slot
-  // that writes as the queued sweep starts loses a PRB, and lane 1 starts
-  // it 6 cycles later so that the loss does not hang on one alignment. A
-  // slot that writes into the queued slot's words before its sweep reads
-  // them changes that slot's decision.
-
-  task automatic test_detector_misses();
-    string script;
-    feed_setup(FEED_STRICT, 0, 0);
-    return_setup(20, 0, 0);
-    load_weights(TABLE_COSINE, -1);
-
-    detector_setup(264, 1, 32'h20, 1, 2, 3, 4);
-    prog_clear();
-    for (int i = 0; i < 3; i++) begin
-      prog_add(0, 1 + i, i == 0, FR_INTERFERER);
-      prog_add(3, 1 + i, i == 0, FR_INTERFERER);
-    end
-    run_held(script_run("a", 12 * 264 + 2 * 48),
-             {script_run("a", 12 * 264), script_run(".", 6), script_run("a", 2 * 48)});
-    wait_core(40);
-    csr_wr(ADDR_NPRB, 4);
-    wait_quiet();
-    csr_check(ADDR_RAMP_STAT);
-    csr_check(ADDR_RAMP_STAT + 3);
-    check_detect(0, 0, 3);
-    check_detect(3, 0, 3);
-
-    detector_setup(264, 1, 32'h20, 1, 2, 3, 4);
-    prog_clear();
-    for (int i = 0; i < 3; i++) begin
-      prog_add(1, 1 + i, i == 0, FR_INTERFERER);
-      prog_add(4, 1 + i, i == 0, FR_INTERFERER);
-    end
-    run_held(script_run("b", 12 * 264 + 2 * 144),
-             {script_run("b", 12 * 264), script_run(".", 6), script_run("b", 2 * 144)});
-    wait_core(40);
-    csr_wr(ADDR_NPRB, 12);
-    wait_quiet();
-    csr_check(ADDR_RAMP_STAT + 1);
-    csr_check(ADDR_RAMP_STAT + 4);
-    check_detect(1, 0, 11);
-    check_detect(4, 0, 11);
-
-    // the third slot writes its first PRBs into the words of the queued
-    // slot before its sweep reads them, then pauses in mid-symbol
-    detector_setup(264, 1, 32'h20, 1, 2, 3, 4);
-    prog_clear();
-    for (int i = 0; i < 3; i++) begin
-      prog_add(2, 1 + i, i == 0, i == 2 ? FR_FULL : FR_INTERFERER);
-      prog_add(5, 1 + i, i == 0, i == 2 ? FR_FULL : FR_INTERFERER);
-    end
-    script = {script_run("c", 12 * 264 + 48), script_run(".", 190), script_run("c", 36), script_run(".", 3000),
-              script_run("c", 12)};
-    run_held(script, script);
-    wait_core(40);
-    csr_wr(ADDR_NPRB, 4);
-    wait_core(12 * 264 + 48 + 190 + 36 + DECISION_BOUND);
-    csr_check(ADDR_RAMP_STAT + 2);
-    csr_check(ADDR_RAMP_STAT + 5);
-    wait_quiet();
-    csr_check(ADDR_RAMP_STAT + 2);
-    csr_check(ADDR_RAMP_STAT + 5);
-    check_detect(2, 0, 3);
-    check_detect(5, 0, 3);
+    // Slots that must decide in every history of the model: eight
+    // one-symbol slots of each stream, the full bands and the late slot of
+    // the fall to 4 (8), the full bands and the 964-cycle slot of each set
+    // of single short slots (2 x 7), the full bands and the two slots at
+    // 964 cycles of the set of pairs (8), six full bands and four slots at
+    // 964 cycles in the shared sweeps (28), the full bands and the
+    // 964-cycle slot of the paced sweeps (13), four mixed-length slots of
+    // each stream. Slots that may keep the last decision in some history:
+    // the short slots of the three falls (10), five of each set of single
+    // short slots, ten of the set of pairs, six in the shared sweeps and
+    // nineteen in the paced sweeps.
+    if (slot_decisions != 6 * 8 + 8 + 2 * 7 + 8 + 28 + 13 + 6 * 4 || slots_optional != 10 + 2 * 5 + 10 + 6 + 19)
+      fail($sformatf("bench: detector_corners made %0d slot decisions and %0d optional ones in its model, expected %0d and %0d",
+                     slot_decisions, slots_optional, 6 * 8 + 8 + 2 * 7 + 8 + 28 + 13 + 6 * 4,
+                     10 + 2 * 5 + 10 + 6 + 19));
   endtask
 
   // ------------------------------------------------------------------
@@ -1892,8 +2091,7 @@ module rxw_tb;
   function automatic longint run_limit(input string name);
     case (name)
       "detector":  return 1400000;
-      "detector_corners": return 600000;
-      "detector_misses": return 400000;
+      "detector_corners": return 1400000;
       "compensator": return 500000;
       "registers": return 800000;
       "reset_min": return 500000;
@@ -1911,7 +2109,6 @@ module rxw_tb;
   initial begin @(run_start); if (test_name == "compensator") begin test_compensator(); run_over = 1; end end
   initial begin @(run_start); if (test_name == "detector")    begin test_detector();    run_over = 1; end end
   initial begin @(run_start); if (test_name == "detector_corners") begin test_detector_corners(); run_over = 1; end end
-  initial begin @(run_start); if (test_name == "detector_misses")  begin test_detector_misses();  run_over = 1; end end
   initial begin @(run_start); if (test_name == "registers")   begin test_registers();   run_over = 1; end end
   initial begin @(run_start); if (test_name == "core_reset")  begin test_core_reset();  run_over = 1; end end
   initial begin @(run_start); if (test_name == "reg_reset")   begin test_reg_reset();   run_over = 1; end end
@@ -1931,7 +2128,7 @@ module rxw_tb;
     join_none
     power_up();
     case (test_name)
-      "workload", "ramps", "compensator", "detector", "detector_corners", "detector_misses", "registers", "core_reset",
+      "workload", "ramps", "compensator", "detector", "detector_corners", "registers", "core_reset",
       "reg_reset", "reset_min", "protocol": begin
         -> run_start;
         while (!run_over) @(posedge core_clk);

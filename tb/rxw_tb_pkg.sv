@@ -206,6 +206,18 @@ package rxw_tb_pkg;
     return longint'(si * si + sq * sq);
   endfunction
 
+  // decision window of a slot at nprb PRBs
+  function automatic int decision_window(input int nprb);
+    return 14 * ((nprb + 3) / 4) + 40;
+  endfunction
+
+  // After an NPRB fall, a slot that ends inside the window of the
+  // stream's last deciding slot may make no decision.
+  function automatic bit decision_optional(input longint last_end, input int last_nprb,
+                                           input longint slot_end, input int nprb);
+    return nprb < last_nprb && slot_end - last_end < decision_window(last_nprb);
+  endfunction
+
   // ------------------------------------------------------------------
   // Register map
   // ------------------------------------------------------------------

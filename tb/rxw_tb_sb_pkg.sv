@@ -13,18 +13,20 @@ package rxw_tb_sb_pkg;
   localparam int NSYM    = 2048;
   localparam int NCTX    = 256;
   localparam int NDESC   = 1024;
-  localparam int NITEM   = 20;
+  localparam int NHYP    = 6;
+  localparam int NITEM   = 14 + 6 * NHYP;
   localparam int HDEPTH  = 8;
   localparam int NSNAP   = 8;
   localparam longint NEVER = 64'sh4000_0000_0000_0000;
   localparam longint LONG_AGO = -64'sh4000_0000_0000_0000;
   localparam int DECISION_BOUND = 1000;
 
-  // history items
+  // history items, RAMP_STAT with one item for each possible decision
+  // history of a stream
   localparam int ITEM_CFG  = 0;
   localparam int ITEM_DEC  = 6;
-  localparam int ITEM_STAT = 12;
-  localparam int ITEM_DROP = 18;
+  localparam int ITEM_DROP = 12;
+  localparam int ITEM_STAT = 14;
 
   // ------------------------------------------------------------------
   // Run state
@@ -143,11 +145,14 @@ package rxw_tb_sb_pkg;
   // Values with uncertain change times
   // ------------------------------------------------------------------
   // Entry i of an item holds a value that the design takes somewhere in
-  // [h_lo, h_hi]. It may be seen from h_lo[i] upto h_hi[i+1].
+  // [h_lo, h_hi]. It may be seen from h_lo[i] upto the h_hi of the next
+  // entry that is not optional. An optional entry is a change that the
+  // design may also leave out.
 
   logic [31:0] h_val [NITEM][HDEPTH];
   longint      h_lo  [NITEM][HDEPTH];
   longint      h_hi  [NITEM][HDEPTH];
+  bit          h_opt [NITEM][HDEPTH];
   int          h_n   [NITEM];
 
   function automatic void h_reset(input int item, input logic [31:0] value);
@@ -155,6 +160,12 @@ package rxw_tb_sb_pkg;
     h_val[item][0] = value;
     h_lo[item][0] = LONG_AGO;
     h_hi[item][0] = LONG_AGO;
+    h_opt[item][0] = 0;
+  endfunction
+
+  function automatic longint h_upto(input int item, input int i);
+    for (int j = i + 1; j < h_n[item]; j++) if (!h_opt[item][j]) return h_hi[item][j];
+    return NEVER;
   endfunction
 
   function automatic void h_drop_oldest(input int item);
@@ -162,17 +173,20 @@ package rxw_tb_sb_pkg;
       h_val[item][i] = h_val[item][i + 1];
       h_lo[item][i] = h_lo[item][i + 1];
       h_hi[item][i] = h_hi[item][i + 1];
+      h_opt[item][i] = h_opt[item][i + 1];
     end
     h_n[item]--;
     h_lo[item][0] = LONG_AGO;
   endfunction
 
-  function automatic void h_push(input int item, input logic [31:0] value, input longint lo, input longint hi);
-    while (h_n[item] > 1 && h_hi[item][1] < cycle - 20000) h_drop_oldest(item);
+  function automatic void h_push(input int item, input logic [31:0] value, input longint lo, input longint hi,
+                                 input bit optional = 0);
+    while (h_n[item] > 1 && h_upto(item, 0) < cycle - 20000) h_drop_oldest(item);
     if (h_n[item] == HDEPTH) h_drop_oldest(item);
     h_val[item][h_n[item]] = value;
     h_lo[item][h_n[item]] = lo;
     h_hi[item][h_n[item]] = hi;
+    h_opt[item][h_n[item]] = optional;
     h_n[item]++;
   endfunction
 
@@ -180,22 +194,37 @@ package rxw_tb_sb_pkg;
     return h_val[item][h_n[item] - 1];
   endfunction
 
-  function automatic bit h_possible(input int item, input logic [31:0] value, input longint a, input longint b);
-    longint upto;
-    for (int i = 0; i < h_n[item]; i++) begin
-      upto = (i + 1 < h_n[item]) ? h_hi[item][i + 1] : NEVER;
-      if (h_val[item][i] == value && h_lo[item][i] <= b && upto >= a) return 1;
+  function automatic void h_copy(input int to, input int from);
+    h_n[to] = h_n[from];
+    for (int i = 0; i < h_n[from]; i++) begin
+      h_val[to][i] = h_val[from][i];
+      h_lo[to][i] = h_lo[from][i];
+      h_hi[to][i] = h_hi[from][i];
+      h_opt[to][i] = h_opt[from][i];
     end
+  endfunction
+
+  function automatic bit h_same(input int x, input int y);
+    if (h_n[x] != h_n[y]) return 0;
+    for (int i = 0; i < h_n[x]; i++)
+      if (h_val[x][i] != h_val[y][i] || h_lo[x][i] != h_lo[y][i] || h_hi[x][i] != h_hi[y][i]
+          || h_opt[x][i] != h_opt[y][i]) return 0;
+    return 1;
+  endfunction
+
+  function automatic bit h_possible(input int item, input logic [31:0] value, input longint a, input longint b);
+    for (int i = 0; i < h_n[item]; i++)
+      if (h_val[item][i] == value && h_lo[item][i] <= b && h_upto(item, i) >= a) return 1;
     return 0;
   endfunction
 
   function automatic string h_list(input int item, input longint a, input longint b);
     string text;
-    longint upto;
     text = "";
     for (int i = 0; i < h_n[item]; i++) begin
-      upto = (i + 1 < h_n[item]) ? h_hi[item][i + 1] : NEVER;
-      if (h_lo[item][i] <= b && upto >= a) text = {text, $sformatf(" %08x", h_val[item][i])};
+      if (h_lo[item][i] > b || h_upto(item, i) < a) continue;
+      text = {text, $sformatf(" %08x", h_val[item][i])};
+      if (h_opt[item][i]) text = {text, " (optional)"};
     end
     return text;
   endfunction
@@ -1044,7 +1073,10 @@ package rxw_tb_sb_pkg;
   int          det_count   [6];
   longint      det_acc     [6][MAX_NPRB];
   longint      det_total   [6];
-  int          det_decisions [6];
+  bit          hyp_live    [6][NHYP];
+  longint      hyp_end     [6][NHYP];
+  int          hyp_nprb    [6][NHYP];
+  int          hyp_count   [6][NHYP];
   bit          det_known   [6][MAX_NPRB];
   longint      det_since   [6][MAX_NPRB];
   logic [31:0] snap_val    [6][NSNAP][MAX_NPRB];
@@ -1052,6 +1084,9 @@ package rxw_tb_sb_pkg;
   longint      snap_hi     [6][NSNAP];
   int          snap_n      [6];
   int          slot_decisions;
+  int          slots_optional;
+  longint      slot_ends   [6][4];
+  int          slot_ends_n [6];
   longint      scratch_acc [MAX_NPRB];
 
   function automatic void decide(input longint total, input int nprb, input int margin, input int th1, input int th2,
@@ -1078,9 +1113,63 @@ package rxw_tb_sb_pkg;
     snap_n[s]++;
   endfunction
 
+  function automatic int stat_item(input int s, input int h);
+    return ITEM_STAT + NHYP * s + h;
+  endfunction
+
+  function automatic void hyp_reset(input int s);
+    for (int h = 0; h < NHYP; h++) begin
+      hyp_live[s][h] = h == 0;
+      hyp_end[s][h] = LONG_AGO;
+      hyp_nprb[s][h] = 0;
+      hyp_count[s][h] = 0;
+      h_reset(stat_item(s, h), 0);
+    end
+  endfunction
+
+  function automatic void hyp_decide(input int s, input int h, input int nprb, input int code, input int over,
+                                     input longint lo);
+    hyp_end[s][h] = cycle;
+    hyp_nprb[s][h] = nprb;
+    hyp_count[s][h] = (hyp_count[s][h] + 1) % 256;
+    h_push(stat_item(s, h), {8'd0, 8'(hyp_count[s][h]), 3'd0, 9'(over), 1'b0, 3'(code)}, lo, cycle + DECISION_BOUND);
+  endfunction
+
+  // histories that no longer differ in state or in what a read may show
+  function automatic void hyp_merge(input int s);
+    for (int x = 0; x < NHYP; x++)
+      for (int y = x + 1; y < NHYP; y++)
+        if (hyp_live[s][x] && hyp_live[s][y] && hyp_end[s][x] == hyp_end[s][y] && hyp_nprb[s][x] == hyp_nprb[s][y]
+            && hyp_count[s][x] == hyp_count[s][y] && h_same(stat_item(s, x), stat_item(s, y)))
+          hyp_live[s][y] = 0;
+  endfunction
+
+  // A status read keeps the histories that it matches.
+  function automatic bit status_read(input int s, input logic [31:0] data, input longint a, input longint b);
+    bit    hit [NHYP];
+    bit    any;
+    any = 0;
+    for (int h = 0; h < NHYP; h++) begin
+      hit[h] = hyp_live[s][h] && h_possible(stat_item(s, h), data, a, b);
+      any |= hit[h];
+    end
+    if (!any) return 0;
+    for (int h = 0; h < NHYP; h++) if (!hit[h]) hyp_live[s][h] = 0;
+    return 1;
+  endfunction
+
+  function automatic string status_list(input int s, input longint a, input longint b);
+    string text;
+    text = "";
+    for (int h = 0; h < NHYP; h++) if (hyp_live[s][h]) text = {text, h_list(stat_item(s, h), a, b)};
+    return text;
+  endfunction
+
   function automatic void detector_update(input int c);
-    int     s, nprb, code, over;
+    int     s, nprb, code, over, splits, copy;
     longint q, sum;
+    bit     optional;
+    bit     was_live [NHYP];
     s = 3 * ctx_lane[c] + ctx_tag[c];
     nprb = ctx_K[c] / 12;
     last_ce[s] = cycle;
@@ -1108,12 +1197,44 @@ package rxw_tb_sb_pkg;
     for (int p = 0; p < nprb; p++) scratch_acc[p] = det_acc[s][p];
     decide(det_total[s], nprb, int'(regs[ADDR_MARGIN]), int'(regs[8]), int'(regs[9]), int'(regs[10]), int'(regs[11]),
            code, over);
-    det_decisions[s] = (det_decisions[s] + 1) % 256;
     det_count[s] = 0;
-    slot_decisions++;
-    h_push(ITEM_DEC + s, code, ctx_xlast[c], cycle + DECISION_BOUND);
-    h_push(ITEM_STAT + s, {8'd0, 8'(det_decisions[s]), 3'd0, 9'(over), 1'b0, 3'(code)}, ctx_xlast[c],
-           cycle + DECISION_BOUND);
+    if (slot_ends_n[s] < 4) slot_ends[s][slot_ends_n[s]] = cycle;
+    slot_ends_n[s]++;
+
+    // Each history has its own last deciding slot. Where the slot may
+    // make no decision, a copy of the history takes the decision and
+    // the history itself keeps the last one.
+    for (int h = 0; h < NHYP; h++) was_live[h] = hyp_live[s][h];
+    splits = 0;
+    for (int h = 0; h < NHYP; h++) begin
+      if (!was_live[h]) continue;
+      optional = decision_optional(hyp_end[s][h], hyp_nprb[s][h], cycle, nprb);
+      if (nprb < hyp_nprb[s][h])
+        note($sformatf("stream %0d: slot at NPRB %0d ends %0d cycles after a deciding slot at NPRB %0d, decision %s",
+                       s, nprb, cycle - hyp_end[s][h], hyp_nprb[s][h], optional ? "optional" : "required"));
+      if (!optional) begin
+        hyp_decide(s, h, nprb, code, over, ctx_xlast[c]);
+        continue;
+      end
+      splits++;
+      copy = -1;
+      for (int f = 0; f < NHYP && copy < 0; f++) if (!hyp_live[s][f]) copy = f;
+      if (copy < 0) begin
+        fail($sformatf("bench: stream %0d has more than %0d possible decision histories", s, NHYP));
+        continue;
+      end
+      hyp_live[s][copy] = 1;
+      hyp_end[s][copy] = hyp_end[s][h];
+      hyp_nprb[s][copy] = hyp_nprb[s][h];
+      hyp_count[s][copy] = hyp_count[s][h];
+      h_copy(stat_item(s, copy), stat_item(s, h));
+      hyp_decide(s, copy, nprb, code, over, ctx_xlast[c]);
+    end
+    hyp_merge(s);
+
+    h_push(ITEM_DEC + s, code, ctx_xlast[c], cycle + DECISION_BOUND, splits > 0);
+    if (splits > 0) slots_optional++;
+    else slot_decisions++;
   endfunction
 
   function automatic bit detect_possible(input int s, input int p, input logic [31:0] value, input longint a, input longint b);
@@ -1281,8 +1402,8 @@ package rxw_tb_sb_pkg;
         reads_checked++;
         if (addr < ADDR_DROPS) begin
           s = int'(addr - ADDR_RAMP_STAT);
-          if (!h_possible(ITEM_STAT + s, data, a, b))
-            fail($sformatf("RAMP_STAT_%0d reads %08x, expected one of%s", s, data, h_list(ITEM_STAT + s, a, b)));
+          if (!status_read(s, data, a, b))
+            fail($sformatf("RAMP_STAT_%0d reads %08x, expected one of%s", s, data, status_list(s, a, b)));
         end else begin
           lane = int'(addr - ADDR_DROPS);
           if (!h_possible(ITEM_DROP + lane, data, a, b))
@@ -1353,10 +1474,9 @@ package rxw_tb_sb_pkg;
         for (int p = 0; p < MAX_NPRB; p++) det_known[s][p] = 0;
       det_aligned[s] = 0;
       det_count[s] = 0;
-      det_decisions[s] = 0;
+      hyp_reset(s);
       h_reset(ITEM_CFG + s, 0);
       h_reset(ITEM_DEC + s, 0);
-      h_reset(ITEM_STAT + s, 0);
     end
     for (int l = 0; l < 2; l++) begin
       for (int i = 0; i < NDESC; i++) begin
