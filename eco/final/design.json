@@ -62,6 +62,7 @@
       "+test=ramps",
       "+test=compensator",
       "+test=detector",
+      "+test=detector_corners",
       "+test=registers",
       "+test=core_reset",
       "+test=reg_reset",

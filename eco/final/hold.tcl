@@ -13,6 +13,16 @@ read_sdc constraints/rxw_func.sdc
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# The return registers' fences served the placement alone. They leave
+# the database, because check_placement of the OpenROAD build that
+# sign-off runs stops on a region with a vector range error.
+foreach group [[ord::get_db_block] getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 proc annotate {spef} {
     global platform
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
