@@ -150,9 +150,12 @@ views: $(BUILD)/finish/rxw.gds
 	done
 	cp $(BUILD)/finish/rxw.gds $(BUILD)/floorplan/rxw_pin_order.txt $(BUILD)/views/
 
-# The routed layout, as committed in the documents
+# The routed layout, as committed in the documents: the final
+# revision's in the README, the base's beside it in doc/
+PICTURE_PNG ?= doc/rxw_layout_base.png
+
 picture: $(BUILD)/finish/rxw.gds
-	PICTURE_DEF=$(BUILD)/finish/rxw.def PICTURE_PNG=doc/rxw_layout.png $(PICTURE) flow/picture.tcl \
+	PICTURE_DEF=$(BUILD)/finish/rxw.def PICTURE_PNG=$(PICTURE_PNG) $(PICTURE) flow/picture.tcl \
 	    > $(BUILD)/finish/picture.log 2>&1 || { tail -20 $(BUILD)/finish/picture.log; exit 1; }
 
 # --------------------------------------------------------------------
@@ -225,7 +228,7 @@ FINAL_RTL     := $(addprefix $(FINAL_SRC)/,$(RTL))
 FINAL_PATCHES := $(sort $(wildcard eco/final/*.patch))
 FINAL_SOURCES := $(RTL) $(sort $(wildcard tb/* model/*.py tests/cases/*.hex))
 FINAL_MAKE     = FLOORPLAN_START=$(FINAL_FLOW)/start FLOORPLAN_BASE=$(BASE_BUILD)/floorplan \
-                 UTILIZATION_LIMIT=$(FINAL_UTILIZATION) \
+                 UTILIZATION_LIMIT=$(FINAL_UTILIZATION) PICTURE_PNG=doc/rxw_layout.png \
                  $(MAKE) BUILD=$(FINAL_FLOW) CHECKS=$(FINAL)/checks CONFIG=signoff/rxw_final.toml RTL="$(FINAL_RTL)" \
                  FLOORPLAN_SCRIPT=eco/final/floorplan.tcl FINISH_FROM=hold \
                  FLOORPLAN_INPUTS="eco/final/floorplan.tcl $(FINAL_FLOW)/start/rxw.odb"
