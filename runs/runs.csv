@@ -22,3 +22,11 @@ far_gate_buffers,83892,cells,edge_rows,300.3x231.1,eco route (flow timing),-7.4,
 signoff_frozen,83892,cells,edge_rows,300.3x231.1,eco route (whole sign-off),5.5,0.0,3.3,0,0,60971,3917,,99.9,1.69,clock_slew.rst
 tree_drivers,83892,cells,edge_rows,300.3x231.1,eco route (flow timing),7.1,0.0,8.3,0,0,,3758,,,,clock_slew.rst
 signoff_final,83892,cells,edge_rows,300.3x231.1,eco route (whole sign-off),6.0,0.0,2.3,0,0,60964,3758,,99.9,1.67,signoff_final.rst
+final_first,86995,cells,edge_rows,300.3x231.1,eco route (whole sign-off),13.8,0.0,3.2,0,0,15733,3426,,,,final_closure.rst
+final_level,,cells,edge_rows,300.3x231.1,eco route (sign-off slack),-0.1,-0.1,3.1,0,,,3310,,,,final_closure.rst
+final_fence,,cells,edge_rows,300.3x231.1,eco route (sign-off slack),13.2,0.0,-0.2,0,,,3728,,,,final_closure.rst
+final_hold_sram,86515,cells,edge_rows,300.3x231.1,hold round (sign-off slack),25.6,0.0,4.5,0,,,3339,,,,final_closure.rst
+final_hold_ports,86515,cells,edge_rows,300.3x231.1,hold round (sign-off slack),8.1,0.0,5.7,0,,,3354,,,,final_closure.rst
+final_hold_sram10,86515,cells,edge_rows,300.3x231.1,hold round (sign-off slack),8.4,0.0,8.5,0,,,3548,,,,final_closure.rst
+final_clock_split,86515,cells,edge_rows,300.3x231.1,hold round (sign-off slack),9.6,0.0,8.5,0,,,3770,,,,final_closure.rst
+base_detector,83904,cells,edge_rows,300.3x231.1,eco route (whole sign-off),12.7,0.0,7.6,0,0,15380,3194,,100.8,1.55,final_closure.rst
