@@ -102,3 +102,70 @@ the hold round, took the driver to BUFx24 and the slew to 61.4 ps only,
 because the wire sets it. The hold round therefore also puts a buffer
 midway in front of any clock gate that still sees more than 58 ps.
 
+4 Sign-off
+==========
+
+The whole sign-off of the final revision (run final_signoff, on the layout
+that ``make final-finish`` builds at commit 78e37ec) ended::
+
+    PASS  frozen       9 of 9 items passed, 397 s
+    PASS  slack        42 of 42 items passed, 338 s
+    PASS  gatesim      22 of 22 items passed, 2074 s
+    PASS  drc          3 of 3 items passed, 2135 s
+    PASS  mutants      2 of 2 items passed, 2237 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS rxw_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures were written to ``runs/signoff.csv`` under ``rxw_final``. The
+classes that set the slack figures moved as the table below gives.
+
+=========================  ================  ================  ================
+Run                        Setup             Hold              Worst hold class
+=========================  ================  ================  ================
+final_first                +13.8 ps          +3.2 ps           FFT return inputs
+final_level                -0.1 ps           +3.1 ps           SRAM inputs
+final_fence                +13.2 ps          -0.2 ps           SRAM inputs
+final_hold_sram            +25.6 ps          +4.5 ps           FFT return inputs
+final_hold_ports           +8.1 ps           +5.7 ps           SRAM inputs
+final_hold_sram10          +8.4 ps           +8.5 ps           register paths
+final_signoff              +21.3 ps          +8.3 ps           register paths
+=========================  ================  ================  ================
+
+The hold figure is now set by ordinary register paths at the flow's margin.
+The project's own checks passed on the same layout: the floorplan check
+(55.2% of the core less the macros, 84.7% with them), the supply-shape
+comparison (85,444 equal), the four-state check, the scan shift through all
+16 chains, the SLVT share (8.93% of the routed cells) and the clock report
+(worst tree pin 51.6 ps and port-register spread 9.3 ps at the slow corner).
+A clean clone of commit 78e37ec rebuilt both revisions' DEFs byte for byte.
+
+Of the final revision's mutants, 29 of 30 and 17 of 20 were caught. The
+survivors are in logic of the base: the ring base of ingress, the launch
+registers' enable of the window engine, whose outputs the issue stage reads
+only in the cycle after a release, and the register port's access fields.
+
+5 Base after the detector change
+================================
+
+The base was rebuilt with the detector change. Its whole sign-off on the
+rebuilt layout (run base_detector, from a copy of the working tree with the
+RTL of commit 3243572 and the bench of that time) gave SIGNOFF PASS with
+setup +12.7 ps, hold +7.6 ps, 100.8 mW and 1.55% of drop, the die-area goal
+included. The bench's detector cases changed afterwards (commit 044593a),
+and CI's bench, coverage and mutant run covered them at commit 78e37ec. The base's clock report found one tree pin
+over its limit at the slow corner::
+
+    FAIL  clock slew over 60 ps: 1 tree pins, worst 60.5 ps at clkbuf_0_reg_clk/A
+
+The ``reg_clk`` root buffer is fed from its west-edge pin by a wire that the
+repair stage's driver sizing does not reach, since the pin has no driver
+cell. The row stays in ``signoff/pending``. A buffer at the pin, in the
+repair stage, would be the fix; it changes the base's scripts and is left
+for a separate base update.
+
+6 Not checked
+=============
+
+The base's gate-level runs, power and drop were not repeated with the
+bench's last detector cases. The final revision's hand-off views were not
+built.
