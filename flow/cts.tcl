@@ -22,6 +22,60 @@ clock_tree_synthesis \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     {*}$::env(CTS_ARGS)
 
+# --------------------------------------------------------------------
+# Buffer of each clock port beside its pin
+# --------------------------------------------------------------------
+
+# The tree builder places a root buffer midway to its first branches,
+# up to 72 um from the pin, so that the chip's port driver (a BUFx4 by
+# the specification's port settings) drives that wire alone: 60.5 ps of
+# slew at the root at the slow corner. A root farther than 10 um from
+# its pin gets a buffer beside the pin, which drives the wire to it.
+# Every sink of the clock is delayed alike.
+set block      [ord::get_db_block]
+set unit       [$block getDbUnitsPerMicron]
+set port_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set root_pin [lindex [$net getITerms] 0]
+    set pin_box  [$bterm getBBox]
+    set pin_x    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    lassign [[$root_pin getInst] getLocation] root_x root_y
+    set reach    [expr {abs($root_x - $pin_x) + abs($root_y - $pin_y)}]
+    if {$reach <= 10 * $unit} {
+        continue
+    }
+
+    set name   [$bterm getName]
+    set buffer [odb::dbInst_create $block $port_buffer_master clkbuf_port_$name]
+    set inner  [odb::dbNet_create $block clknet_port_$name]
+    $inner setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $inner setNonDefaultRule [$net getNonDefaultRule]
+    }
+    $root_pin disconnect
+    $root_pin connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+
+    # Pins stand on the block's edges: the buffer goes 4 um inside.
+    set die  [$block getDieArea]
+    set step [expr {4 * $unit}]
+    set x [expr {min(max($pin_x, [$die xMin] + $step), [$die xMax] - $step - [$port_buffer_master getWidth])}]
+    set y [expr {min(max($pin_y - [$port_buffer_master getHeight] / 2, [$die yMin] + $step), [$die yMax] - $step - [$port_buffer_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: clkbuf_port_%s drives %s, %.1f um from the pin" $name [[$root_pin getInst] getName] [expr {double($reach) / $unit}]]
+    incr port_buffers
+}
+global_connect
+puts "cts: $port_buffers clock ports buffered beside their pins"
+
 source flow/scan_order.tcl
 
 # --------------------------------------------------------------------
