@@ -20,7 +20,7 @@ FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 FLOORPLAN_INPUTS ?=
 FINISH_FROM      ?= eco
 
-.PHONY: all synth floorplan place groute cts route eco finish views picture early \
+.PHONY: all synth floorplan place groute cts route eco finish views update-views manifest picture early \
         check-floorplan equivalence tools-present ci signoff signoff-revision test clean FORCE
 .DELETE_ON_ERROR:
 
@@ -141,14 +141,37 @@ $(BUILD)/finish/rxw.gds: $(BUILD)/stamps/finish
 # Views and picture
 # --------------------------------------------------------------------
 
-views: $(BUILD)/finish/rxw.gds
-	mkdir -p $(BUILD)/views
-	for corner in slow typical fast; do \
-	    STAGE_IN=$(BUILD)/finish/rxw.odb STAGE_OUT=$(BUILD)/views VIEW_CORNER=$$corner \
-	        $(LAYOUT) flow/views.tcl > $(BUILD)/views/views_$$corner.log 2>&1 \
-	        || { tail -20 $(BUILD)/views/views_$$corner.log; exit 1; }; \
-	done
-	cp $(BUILD)/finish/rxw.gds $(BUILD)/floorplan/rxw_pin_order.txt $(BUILD)/views/
+# Each part of the views is written in a session of its own (see
+# flow/views.tcl), all side by side. GDS, netlist and SPEF stay in the
+# build; make update-views copies the small views into views/REVISION.
+VIEW_PARTS    := slow typical fast func shift layout
+VIEW_REVISION ?= base
+SMALL_VIEWS   := rxw.lef rxw_slow.lib rxw_typical.lib rxw_fast.lib rxw_func.sdc rxw_shift.sdc rxw_pin_order.txt
+
+views: $(BUILD)/views/done
+$(BUILD)/views/done: $(BUILD)/finish/rxw.gds flow/views.tcl $(SDC)
+	rm -rf $(@D) && mkdir -p $(@D)
+	for part in $(VIEW_PARTS); do \
+	    STAGE_IN=$(BUILD)/finish/rxw.odb STAGE_OUT=$(@D) VIEW_PART=$$part VIEW_REVISION=$(VIEW_REVISION) \
+	        $(LAYOUT) flow/views.tcl > $(@D)/views_$$part.log 2>&1 & \
+	done; \
+	status=0; for part in $(VIEW_PARTS); do wait -n || status=1; done; \
+	for part in $(VIEW_PARTS); do grep -q '^Error\|^\[ERROR' $(@D)/views_$$part.log && { tail -5 $(@D)/views_$$part.log; status=1; }; done; \
+	exit $$status
+	cp $(BUILD)/finish/rxw.gds $(@D)/
+	cd $(@D) && for view in $(SMALL_VIEWS) rxw.v rxw.gds rxw_slow.spef rxw_typical.spef rxw_fast.spef; do \
+	    test -s $$view || { echo "views: $$view missing"; exit 1; }; done
+	touch $@
+
+update-views: $(BUILD)/views/done
+	mkdir -p views/$(VIEW_REVISION)
+	cd $(BUILD)/views && cp $(SMALL_VIEWS) $(CURDIR)/views/$(VIEW_REVISION)/
+
+# Every view of both revisions with its size and checksum, from the
+# release run's build
+manifest: $(BUILD)/views/done final-views
+	python3 scripts/view_manifest.py --revision base $(BUILD)/views --revision final $(FINAL_FLOW)/views \
+	    --out views/MANIFEST.txt
 
 # The routed layout, as committed in the documents: the final
 # revision's in the README, the base's beside it in doc/
@@ -190,7 +213,7 @@ ci:
 # base revision and then for the final one, which adds the grid check.
 OWN_CHECKS := check-floorplan scan-shift four-state vt-share clock-report
 
-signoff-revision: $(BUILD)/finish/rxw.gds
+signoff-revision: $(BUILD)/views/done
 	status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "own check $$check failed"; status=1; }; done; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
@@ -227,13 +250,13 @@ FINAL_FLOW    := $(FINAL)/flow
 FINAL_RTL     := $(addprefix $(FINAL_SRC)/,$(RTL))
 FINAL_PATCHES := $(sort $(wildcard eco/final/*.patch))
 FINAL_SOURCES := $(RTL) $(sort $(wildcard tb/* model/*.py tests/cases/*.hex))
-FINAL_MAKE     = FLOORPLAN_START=$(FINAL_FLOW)/start FLOORPLAN_BASE=$(BASE_BUILD)/floorplan \
+FINAL_MAKE     = VIEW_REVISION=final FLOORPLAN_START=$(FINAL_FLOW)/start FLOORPLAN_BASE=$(BASE_BUILD)/floorplan \
                  UTILIZATION_LIMIT=$(FINAL_UTILIZATION) PICTURE_PNG=doc/rxw_layout.png \
                  $(MAKE) BUILD=$(FINAL_FLOW) CHECKS=$(FINAL)/checks CONFIG=signoff/rxw_final.toml RTL="$(FINAL_RTL)" \
                  FLOORPLAN_SCRIPT=eco/final/floorplan.tcl FINISH_FROM=hold \
                  FLOORPLAN_INPUTS="eco/final/floorplan.tcl $(FINAL_FLOW)/start/rxw.odb"
 FINAL_STAGES  := synth floorplan place groute cts route eco finish early check-floorplan equivalence \
-                 views picture scan-shift four-state vt-share clock-report signoff-revision
+                 views update-views picture scan-shift four-state vt-share clock-report signoff-revision
 
 .PHONY: final-sources final-start final-test final-test-ci check-grid $(addprefix final-,$(FINAL_STAGES))
 

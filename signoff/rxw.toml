@@ -11,6 +11,28 @@ def   = "build/flow/finish/rxw.def"
 gds   = "build/flow/finish/rxw.gds"
 
 # ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# The committed small views (make update-views) against those that
+# make views has just built from this layout
+[[rebuilt]]
+committed = "views/base/rxw.lef"
+built     = "build/flow/views/rxw.lef"
+
+[[rebuilt]]
+committed = "views/base/rxw_*.lib"
+built     = "build/flow/views/rxw_*.lib"
+
+[[rebuilt]]
+committed = "views/base/rxw_*.sdc"
+built     = "build/flow/views/rxw_*.sdc"
+
+[[rebuilt]]
+committed = "views/base/rxw_pin_order.txt"
+built     = "build/flow/views/rxw_pin_order.txt"
+
+# ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
 

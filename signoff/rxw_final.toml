@@ -11,6 +11,28 @@ def   = "build/final/flow/finish/rxw.def"
 gds   = "build/final/flow/finish/rxw.gds"
 
 # ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# The committed small views (make update-views) against those that
+# make views has just built from this layout
+[[rebuilt]]
+committed = "views/final/rxw.lef"
+built     = "build/final/flow/views/rxw.lef"
+
+[[rebuilt]]
+committed = "views/final/rxw_*.lib"
+built     = "build/final/flow/views/rxw_*.lib"
+
+[[rebuilt]]
+committed = "views/final/rxw_*.sdc"
+built     = "build/final/flow/views/rxw_*.sdc"
+
+[[rebuilt]]
+committed = "views/final/rxw_pin_order.txt"
+built     = "build/final/flow/views/rxw_pin_order.txt"
+
+# ------------------------------------------------------------------
 # Frozen from the base revision
 # ------------------------------------------------------------------
 
