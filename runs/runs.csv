@@ -31,3 +31,6 @@ final_hold_sram10,86515,cells,edge_rows,300.3x231.1,hold round (sign-off slack),
 final_clock_split,86515,cells,edge_rows,300.3x231.1,hold round (sign-off slack),9.6,0.0,8.5,0,,,3770,,,,final_closure.rst
 base_detector,83904,cells,edge_rows,300.3x231.1,eco route (whole sign-off),12.7,0.0,7.6,0,0,15380,3194,,100.8,1.55,final_closure.rst
 final_signoff,86481,cells,edge_rows,300.3x231.1,hold round (whole sign-off),21.3,0.0,8.3,0,0,15715,3797,,102.1,1.88,final_closure.rst
+root_beside_pin,83904,cells,edge_rows,300.3x231.1,eco route (flow extraction),24.4,0.0,8.4,0,,,3167,,,,clock_port_buffer.rst
+clock_port_buffer_base,83904,cells,edge_rows,300.3x231.1,eco route (sign-off timing),17.1,0.0,3.2,0,,,3150,,,,clock_port_buffer.rst
+clock_port_buffer_final,86481,cells,edge_rows,300.3x231.1,hold round (sign-off timing),19.6,0.0,9.1,0,,,3507,,,,clock_port_buffer.rst
