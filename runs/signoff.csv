@@ -18,16 +18,16 @@ rxw,wire_length_um,913261
 rxw_final,bench_ingress_per_cycle,1
 rxw_final,bench_return_per_cycle,1
 rxw_final,bench_start_latency_cycles,6
-rxw_final,cell_area_um2,15715.2
+rxw_final,cell_area_um2,15694.1
 rxw_final,core_area_um2,68200
 rxw_final,die_area_um2,70569.1
 rxw_final,excepted_endpoints,360
 rxw_final,exceptions,11
-rxw_final,hold_slack_ns,0.00833
+rxw_final,hold_slack_ns,0.009057
 rxw_final,max_delays_ns,10.6782
 rxw_final,period_ns,0.67817
-rxw_final,power_mw,102.15
-rxw_final,setup_slack_ns,0.021349
+rxw_final,power_mw,102.113
+rxw_final,setup_slack_ns,0.01958
 rxw_final,synth_cells,86481
 rxw_final,timed_endpoints,85108
-rxw_final,wire_length_um,957552
+rxw_final,wire_length_um,948888
