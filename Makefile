@@ -168,10 +168,11 @@ update-views: $(BUILD)/views/done
 	cd $(BUILD)/views && cp $(SMALL_VIEWS) $(CURDIR)/views/$(VIEW_REVISION)/
 
 # Every view of both revisions with its size and checksum, from the
-# release run's build
+# release run's build; VIEWS_COMMIT names the commit that it was built
+# from, where the checkout has moved on since
 manifest: $(BUILD)/views/done final-views
 	python3 scripts/view_manifest.py --revision base $(BUILD)/views --revision final $(FINAL_FLOW)/views \
-	    --out views/MANIFEST.txt
+	    $(if $(VIEWS_COMMIT),--commit $(VIEWS_COMMIT)) --out views/MANIFEST.txt
 
 # The routed layout, as committed in the documents: the final
 # revision's in the README, the base's beside it in doc/
