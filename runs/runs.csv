@@ -34,3 +34,5 @@ final_signoff,86481,cells,edge_rows,300.3x231.1,hold round (whole sign-off),21.3
 root_beside_pin,83904,cells,edge_rows,300.3x231.1,eco route (flow extraction),24.4,0.0,8.4,0,,,3167,,,,clock_port_buffer.rst
 clock_port_buffer_base,83904,cells,edge_rows,300.3x231.1,eco route (sign-off timing),17.1,0.0,3.2,0,,,3150,,,,clock_port_buffer.rst
 clock_port_buffer_final,86481,cells,edge_rows,300.3x231.1,hold round (sign-off timing),19.6,0.0,9.1,0,,,3507,,,,clock_port_buffer.rst
+release_1_0_base,83904,cells,edge_rows,300.3x231.1,eco route (whole sign-off and release),17.1,0.0,3.2,0,0,15325,3150,,100.5,1.69,release.rst
+release_1_0_final,86481,cells,edge_rows,300.3x231.1,hold round (whole sign-off and release),19.6,0.0,9.1,0,0,15694,3507,,102.1,1.84,release.rst
