@@ -213,8 +213,10 @@ parasitics      rxw_slow.spef, rxw_typical.spef,     no
 
 ``views/MANIFEST.txt`` lists all views of both revisions with the size and
 SHA-256 sum that the release run gave them, so a rebuilt view can be compared
-with the released one. Each committed view except the pin order begins with a
-line that names the revision it was generated from.
+with the released one. The GDS carries its write time in each structure
+header, so a rebuilt GDS matches the manifest in size only. Each committed
+view except the pin order begins with a line that names the revision it was
+generated from.
 
 7 Power at the workload
 =======================
