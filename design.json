@@ -15,6 +15,7 @@
     "rtl/rxw_window.v",
     "rtl/rxw_window_stream.v",
     "rtl/rxw_clock_gate.v",
+    "rtl/rxw_metal_revision.v",
     "rtl/rxw_sync.v",
     "rtl/rxw_reset_sync.v",
     "rtl/rxw_sram_256x128.v",

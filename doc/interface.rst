@@ -497,7 +497,7 @@ below.
 ===========  ==================  ====  ============  ================================================
 Address      Name                Type  Reset         Fields
 ===========  ==================  ====  ============  ================================================
-0x000        ID                  RO    see text      [31:8] block identifier 0x525857, [7:0] revision
+0x000        ID                  RO    see text      [31:8] block identifier 0x525857, [7:4] metal revision, [3:0] revision
 0x004        NPRB                RW    264           [8:0] PRBs per symbol; a write stores 1 to 264
 0x005        SLOT_LEN            RW    14            [5:0] symbols per slot; a write stores 1 to 32
 0x006        MARGIN              RW    0x20          [7:0] margin M, unsigned Q4.4 (0x20 is 2.0)
@@ -514,9 +514,12 @@ Address      Name                Type  Reset         Fields
 ===========  ==================  ====  ============  ================================================
 
 Reserved bits read 0. ``ID`` holds the block identifier 0x525857 (ASCII "RXW")
-in bits [31:8] and the revision number of section 1 in bits [7:0]. It reads
-0x52585701 in the base revision and 0x52585702 in the final, which lets
-software and the testbench tell the revisions apart.
+in bits [31:8], the metal revision in bits [7:4] and the revision number of
+section 1 in bits [3:0]. It reads 0x52585701 in the base revision and
+0x52585702 in the final, which lets software and the testbench tell the
+revisions apart. The metal revision is 0 in release 1.1 of both revisions.
+Each of its bits is driven by a tie cell of its own, so that a change made in
+the metal layers alone can raise it to mark the changed layout.
 
 ``COEF`` resets to ``c[0]`` = 0x4000 (1.0) and all other taps 0 for every ramp
 code, so the compensator passes subcarriers unchanged. The coefficients are

@@ -343,15 +343,20 @@ module rxw_csr #(
     // ================================================================
 
     wire [31:0] register_offset;
+    wire [3:0]  metal_revision;
 
     assign register_offset = {25'd0, access_address[6:0]};
+
+    rxw_metal_revision u_metal_revision (
+        .revision (metal_revision)
+    );
 
     always @(*) begin
         register_value = 32'd0;
         if (in_registers & (access_address[9:7] == 3'd0)) begin
             case (access_address[6:0])
                 7'h00: begin
-                    register_value = 32'h52585701;
+                    register_value = {24'h525857, metal_revision, 4'h1};
                 end
                 7'h04: begin
                     register_value = {23'd0, nprb};

@@ -15,6 +15,7 @@
     "build/final/src/rtl/rxw_window.v",
     "build/final/src/rtl/rxw_window_stream.v",
     "build/final/src/rtl/rxw_clock_gate.v",
+    "build/final/src/rtl/rxw_metal_revision.v",
     "build/final/src/rtl/rxw_sync.v",
     "build/final/src/rtl/rxw_reset_sync.v",
     "build/final/src/rtl/rxw_sram_256x128.v",

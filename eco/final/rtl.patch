@@ -174,12 +174,12 @@ diff -ru a/rtl/rxw_compensator.v b/rtl/rxw_compensator.v
 diff -ru a/rtl/rxw_csr.v b/rtl/rxw_csr.v
 --- a/rtl/rxw_csr.v
 +++ b/rtl/rxw_csr.v
-@@ -351,7 +351,7 @@
+@@ -356,7 +356,7 @@
          if (in_registers & (access_address[9:7] == 3'd0)) begin
              case (access_address[6:0])
                  7'h00: begin
--                    register_value = 32'h52585701;
-+                    register_value = 32'h52585702;
+-                    register_value = {24'h525857, metal_revision, 4'h1};
++                    register_value = {24'h525857, metal_revision, 4'h2};
                  end
                  7'h04: begin
                      register_value = {23'd0, nprb};
