@@ -43,7 +43,7 @@ endef
 
 FLOORPLAN_SETTINGS := UTILIZATION_READING UTILIZATION ASPECT CORE_MARGIN CORE_SIZE ARRANGEMENT \
                       EAST_COLUMN_WIDTH PIN_KEEPOUT CHIP_GRID_PITCH RING_PATH DETECTOR_PATH WEIGHT_PATH
-PLACE_SETTINGS     := PLACE_DENSITY SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+PLACE_SETTINGS     := PLACE_DENSITY SCAN_CHAINS SPARE_PITCH MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 CTS_SETTINGS       := CTS_MAX_SKEW CTS_ARGS SCAN_CHAINS
 ROUTE_SETTINGS     := MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 ECO_SETTINGS       := MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN
@@ -55,7 +55,7 @@ $(BUILD)/stamps/floorplan: $(BUILD)/synth/rxw.v flow/libraries.tcl flow/floorpla
                            flow/macros.tcl flow/pins.tcl flow/pockets.tcl flow/grid.tcl $(SDC) $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$(FLOORPLAN_SETTINGS))
 
-$(BUILD)/stamps/place: $(BUILD)/floorplan/rxw.odb flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl $(SDC) FORCE
+$(BUILD)/stamps/place: $(BUILD)/floorplan/rxw.odb flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_cluster.txt flow/report_timing.tcl $(SDC) FORCE
 	$(call stamp,$(PLACE_SETTINGS))
 
 $(BUILD)/stamps/groute: $(BUILD)/place/rxw.odb flow/libraries.tcl flow/global_route.tcl $(SDC) FORCE
@@ -212,7 +212,7 @@ ci:
 # and the sign-off command runs last whatever they gave. SIGNOFF_ARGS
 # passes options such as --record to it. make signoff does so for the
 # base revision and then for the final one, which adds the grid check.
-OWN_CHECKS := check-floorplan scan-shift four-state vt-share clock-report
+OWN_CHECKS := check-floorplan scan-shift four-state vt-share clock-report spare-reach
 
 signoff-revision: $(BUILD)/views/done
 	status=0; \
@@ -257,7 +257,7 @@ FINAL_MAKE     = VIEW_REVISION=final FLOORPLAN_START=$(FINAL_FLOW)/start FLOORPL
                  FLOORPLAN_SCRIPT=eco/final/floorplan.tcl FINISH_FROM=hold \
                  FLOORPLAN_INPUTS="eco/final/floorplan.tcl $(FINAL_FLOW)/start/rxw.odb"
 FINAL_STAGES  := synth floorplan place groute cts route eco finish early check-floorplan equivalence \
-                 views update-views picture scan-shift four-state vt-share clock-report signoff-revision
+                 views update-views picture scan-shift four-state vt-share clock-report spare-reach signoff-revision
 
 .PHONY: final-sources final-start final-test final-test-ci check-grid $(addprefix final-,$(FINAL_STAGES))
 
@@ -337,7 +337,7 @@ MACRO_MODELS := models/fakeram_256x128.v models/fakeram7_256x32.v
 SCAN_FILES    = $(CELL_MODELS) $(MACRO_MODELS) $(1) scripts/scan_shift_tb.sv
 CLOCK_RUN     = CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=constraints/rxw_func.sdc openroad -no_init -exit scripts/clock_report.tcl
 
-.PHONY: scan-shift four-state vt-share clock-report
+.PHONY: scan-shift four-state vt-share clock-report spare-reach
 
 $(CELL_MODELS): scripts/scan_cells.tcl
 	mkdir -p $(@D)
@@ -394,6 +394,22 @@ vt-share: $(BUILD)/finish/rxw.gds
 	fi
 	grep '^FAIL  SLVT share' $(CHECKS)/vt_share_over.log
 	@echo "vt-share: the case failed as it must"
+
+# Every logic cell must have a spare of each kind within the bound, and
+# the layout with the spares of tests/cases/spare_reach_removed.txt
+# taken out must fail.
+spare-reach: $(BUILD)/finish/rxw.gds
+	mkdir -p $(CHECKS)
+	python3 scripts/spare_reach.py $(BUILD)/finish/rxw.def --cluster flow/spare_cluster.txt --bound $(SPARE_BOUND) \
+	    > $(CHECKS)/spare_reach.txt || { cat $(CHECKS)/spare_reach.txt; exit 1; }
+	grep -v '^PASS  g_lane\|^PASS  u_' $(CHECKS)/spare_reach.txt
+	@echo "spare-reach: the layout less the spares of tests/cases/spare_reach_removed.txt must fail"
+	if python3 scripts/spare_reach.py $(BUILD)/finish/rxw.def --cluster flow/spare_cluster.txt --bound $(SPARE_BOUND) \
+	    --remove $$(grep -v '^#' tests/cases/spare_reach_removed.txt) > $(CHECKS)/spare_reach_case.txt; then \
+	    echo "spare-reach: the case passed"; exit 1; \
+	fi
+	grep -m 3 '^FAIL' $(CHECKS)/spare_reach_case.txt
+	@echo "spare-reach: the case failed as it must"
 
 # Three corners and the late-register case run side by side, in about
 # three minutes and 10 GB.

@@ -238,6 +238,75 @@ placed in it rather than sized from its own area, and pins, macros and grid
 follow from the outline. The final revision starts at 55.2% in it and is
 implemented in the base's floorplan database (``eco/final``).
 
+6.5 Spare cells
+---------------
+
+Both revisions carry spare cells, so that a late change of the final
+revision's fixed-point scaling, or a fix to the base revision as the
+fallback, can be made in the metal layers alone. The expected changes and the
+gates that each needs are estimated in the table below from the units' logic.
+
+=======================================  ============================  ==========
+Change class                             Example                       Gates
+=======================================  ============================  ==========
+exponent logic of ingress and window     reference point of the peak   5 to 15 per stream
+window engine's shift                    rounding of one shift step    10 to 30 per stream
+compensator's scaling and saturation     saturation limit or test      10 to 25 per lane
+detector's decision                      threshold compare             10 to 20 per stream
+register fields                          new control bit, read path    3 to 8 per bit
+=======================================  ============================  ==========
+
+A change of a whole datapath, such as the compensator's shifter of 16 bits by
+4 exponent bits, needs hundreds of gates in one place and is not a metal-only
+change. The stage that maps a change onto the spares stops on such a change.
+
+One cluster holds the cells in the table below. The kinds are the two-input
+gates and the AND-OR forms that synthesis uses most, inverters for
+polarities, a buffer for a longer wire, a high tie for a revision bit or a
+constant, and one flip-flop for a new register bit. The flip-flop is a plain
+one without scan, with its clock and data tied low, which keeps it out of the
+clock tree. The stage that uses it joins its clock pin to the clock net of a
+register of the same clock. Two low ties per cluster hold the inputs, each
+for at most 18 pins.
+
+================  ==========================  =====
+Cell              Kind                        Count
+================  ==========================  =====
+INVx2             inverter                    2
+BUFx2             buffer                      1
+NAND2x1           two-input NAND              2
+NOR2x1            two-input NOR               2
+AND2x2, OR2x2     two-input AND, OR           1 each
+XOR2x1, XNOR2x1   two-input XOR, XNOR         1 each
+AOI21x1           AND-OR-invert, 2-1          1
+OAI21x1           OR-AND-invert, 2-1          1
+AOI22x1           AND-OR-invert, 2-2          1
+OAI22x1           OR-AND-invert, 2-2          1
+DFFHQNx1          flip-flop                   1
+TIEHIx1           high tie                    1
+TIELOx1           low tie for the inputs      2
+================  ==========================  =====
+
+The clusters stand on a lattice of 18 um pitch, centred in the core, so that
+its outer points lie 15.2 um and 16.6 um inside the core edges, clear of the
+port registers and buffers there. Each lattice cell places its cluster at the
+emptiest free spot of its centre third, after global placement, so that
+legalization displaces as little placed logic as possible. A cell whose centre
+third is covered by macros searches the whole cell, which puts spares into the
+channels between macros, and a cell that is covered entirely has none. A
+cluster inside a fence joins the fence. The spares and their ties are under
+dont_touch through repair and sizing, apart from the flip-flops, which the
+tree builder refuses under dont_touch.
+
+This gives 64 clusters, 1,088 spare cells and 128 ties, about 1.2% of the
+placed cells, inside the 1% to 2% that is usual for a block before tape-out.
+A change of 20 gates in one unit then finds spares of each kind in three to
+four clusters within 30 um. Every logic cell has a spare of each kind within
+32 um (Manhattan), the distance of a core corner from the nearest lattice
+point. The project's spare-reach check measures it on each routed layout.
+Spares are counted apart from the function: the synthesized netlist holds
+none of them.
+
 7 Timing budgets
 ================
 

@@ -21,6 +21,16 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 source flow/scan_stitch.tcl
 
 # --------------------------------------------------------------------
+# Spare cells and the metal revision ties
+# --------------------------------------------------------------------
+
+source flow/spares.tcl
+
+# The ID register's metal revision bits each keep their own tie, which
+# a metal-only change moves onto a spare high tie.
+set_dont_touch [get_cells -hierarchical *u_metal_revision.u_bit*]
+
+# --------------------------------------------------------------------
 # Repair with placement wires
 # --------------------------------------------------------------------
 

@@ -37,6 +37,11 @@ export WEIGHT_PATH         ?= g_lane\[(\d)\]\.u_forward\.u_weight
 export PLACE_DENSITY       ?= 0.70
 export SCAN_CHAINS         ?= 16
 
+# One spare cluster on each lattice cell of this pitch, um, and the
+# distance within which every logic cell must have a spare of each kind
+export SPARE_PITCH         ?= 18
+export SPARE_BOUND         ?= 32
+
 # --------------------------------------------------------------------
 # Clock tree
 # --------------------------------------------------------------------
