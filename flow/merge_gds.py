@@ -40,5 +40,9 @@ empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and not cel
 if empty:
     raise SystemExit("cells without layout: " + " ".join(sorted(empty)[:10]))
 
-layout.write(gds_file)
+# Structures carry no write time, so that two builds of one commit give
+# the same bytes.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print("wrote", gds_file, "top", top.name, "cells", layout.cells())
