@@ -480,6 +480,17 @@ def read_instance(tokens, netlist, master):
     netlist.instances.append((master, name, pins))
 
 
+def read_layout(path):
+    """Instance names of a DEF file's COMPONENTS section, unescaped."""
+    text = read_text(path)
+    start = re.search(r"^\s*COMPONENTS\b[^;]*;", text, re.M)
+    end = re.search(r"^\s*END\s+COMPONENTS\b", text, re.M)
+    if not start or not end or end.start() < start.end():
+        raise EcoError(f"{path}: no COMPONENTS section")
+    names = re.findall(r"^\s*-\s+(\S+)", text[start.end():end.start()], re.M)
+    return {re.sub(r"\\(.)", r"\1", name) for name in names}
+
+
 # ====================================================================
 # Connected design
 # ====================================================================
@@ -767,7 +778,7 @@ def leaf_reference(key, old):
     return key
 
 
-def reuse_table(old, values, blocked, in_cone, patterns):
+def reuse_table(old, values, blocked, in_cone, patterns, placed):
     """OLD net signature to the preferred OLD driver of that signature."""
     weakest = max(4, patterns // 256)
     table = {}
@@ -784,6 +795,8 @@ def reuse_table(old, values, blocked, in_cone, patterns):
         elif old.driver.get(net):
             reference = ("pin",) + old.driver[net]
         else:
+            continue
+        if placed is not None and reference[0] != "port" and reference[1] not in placed:
             continue
         rank = (net in in_cone, old.level[net], reference)
         if signature not in table or rank < table[signature][0]:
@@ -916,13 +929,17 @@ def write_patch(path, cells, inputs, roots):
     return input_ports, output_ports
 
 
+def point_reference(key):
+    return ("port", display_name(key[1])) if key[0] == "output" else key
+
+
 def write_ports(path, input_ports, output_ports, changed, new_points):
     with open(path, "w") as handle:
         handle.write("# direction\tport\tkind\treference\n")
         for reference, port in input_ports.items():
             handle.write("\t".join(("input", port) + reference) + "\n")
         for key in changed:
-            reference = ("port", display_name(key[1])) if key[0] == "output" else key
+            reference = point_reference(key)
             handle.write("\t".join(("output", output_ports[new_points[key]]) + reference) + "\n")
 
 
@@ -1075,7 +1092,8 @@ def run(options):
     changed_ports = [old_points[key] for key in changed if key[0] == "output"]
     blocked = old.fan_out(changed_ports) if changed_ports else set()
     in_cone = old.fan_in(old_points[key] for key in changed)
-    reuse = reuse_table(old, old_values[0], blocked, in_cone, patterns)
+    placed = read_layout(options.layout) if options.layout else None
+    reuse = reuse_table(old, old_values[0], blocked, in_cone, patterns, placed)
     rejected = set()
     while True:
         cells, inputs = build_patch(old, new, roots, added, register_pairs, reuse, new_values[0], rejected, mask)
@@ -1084,6 +1102,13 @@ def run(options):
         if not false_cuts:
             break
         rejected |= false_cuts
+    if placed is not None:
+        references = list(inputs.values()) + [point_reference(key) for key in changed]
+        missing = sorted({reference[1] for reference in references
+                          if reference[0] != "port" and reference[1] not in placed})
+        if missing:
+            raise EcoError(f"the layout has no instance {', '.join(missing[:5])}"
+                           f"{' and more' if len(missing) > 5 else ''}")
 
     # Outputs
     os.makedirs(options.out, exist_ok=True)
@@ -1114,6 +1139,8 @@ def summarize(options, old, new, facts):
     lines.append(f"OLD netlist        {options.old}  ({len(old.instances)} cells)")
     lines.append(f"NEW netlist        {options.new}  ({len(new.instances)} cells)")
     lines.append(f"Patterns           2 x {options.patterns} (seed {options.seed})")
+    if options.layout:
+        lines.append(f"Layout             {options.layout}  (reuse limited to its instances)")
     lines.append("")
     lines.append("Compare points (cut-point cell input pins and output port bits)")
     point_kinds = Counter(key[0] for key in facts["points"])
@@ -1160,12 +1187,21 @@ def summarize(options, old, new, facts):
     return "\n".join(lines) + "\n"
 
 
+class Arguments(argparse.ArgumentParser):
+    # Status 2 means "no change", so a usage error must not exit with it
+    def error(self, message):
+        self.print_usage(sys.stderr)
+        print(f"eco_patch: error: {message}", file=sys.stderr)
+        sys.exit(1)
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Logic difference and patch netlist for a metal-only ECO")
+    parser = Arguments(description="Logic difference and patch netlist for a metal-only ECO")
     parser.add_argument("--old", required=True, help="released synthesized netlist")
     parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
     parser.add_argument("--liberty", required=True, nargs="+", help="liberty files, gzip or plain")
     parser.add_argument("--out", required=True, help="output folder")
+    parser.add_argument("--layout", help="released DEF; only its instances are reused")
     parser.add_argument("--patterns", type=int, default=8192, help="patterns in each of the two sets")
     parser.add_argument("--seed", type=int, default=1)
     options = parser.parse_args()
