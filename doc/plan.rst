@@ -261,13 +261,14 @@ A change of a whole datapath, such as the compensator's shifter of 16 bits by
 change. The stage that maps a change onto the spares stops on such a change.
 
 One cluster holds the cells in the table below. The kinds are the two-input
-gates and the AND-OR forms that synthesis uses most, inverters for
-polarities, a buffer for a longer wire, a high tie for a revision bit or a
+gates and the AND-OR forms that synthesis uses most, with two of the XOR,
+XNOR and AND gates that sums and compares need, inverters for polarities, a
+buffer for a longer wire, a high and a low tie for a revision bit or a
 constant, and one flip-flop for a new register bit. The flip-flop is a plain
 one without scan, with its clock and data tied low, which keeps it out of the
 clock tree. The stage that uses it joins its clock pin to the clock net of a
-register of the same clock. Two low ties per cluster hold the inputs, each
-for at most 18 pins.
+register of the same clock. Two further low ties hold the inputs, each for at
+most 21 pins.
 
 ================  ==========================  =====
 Cell              Kind                        Count
@@ -276,14 +277,17 @@ INVx2             inverter                    2
 BUFx2             buffer                      1
 NAND2x1           two-input NAND              2
 NOR2x1            two-input NOR               2
-AND2x2, OR2x2     two-input AND, OR           1 each
-XOR2x1, XNOR2x1   two-input XOR, XNOR         1 each
+AND2x2            two-input AND               2
+OR2x2             two-input OR                1
+XOR2x1            two-input XOR               2
+XNOR2x1           two-input XNOR              2
 AOI21x1           AND-OR-invert, 2-1          1
 OAI21x1           OR-AND-invert, 2-1          1
 AOI22x1           AND-OR-invert, 2-2          1
 OAI22x1           OR-AND-invert, 2-2          1
 DFFHQNx1          flip-flop                   1
 TIEHIx1           high tie                    1
+TIELOx1           low tie                     1
 TIELOx1           low tie for the inputs      2
 ================  ==========================  =====
 
@@ -298,8 +302,9 @@ cluster inside a fence joins the fence. The spares and their ties are under
 dont_touch through repair and sizing, apart from the flip-flops, which the
 tree builder refuses under dont_touch.
 
-This gives 64 clusters, 1,088 spare cells and 128 ties, about 1.2% of the
-placed cells, inside the 1% to 2% that is usual for a block before tape-out.
+This gives 64 clusters, 1,344 spare cells and 128 ties for their inputs,
+about 1.5% of the placed cells, inside the 1% to 2% that is usual for a block
+before tape-out.
 A change of 20 gates in one unit then finds spares of each kind in three to
 four clusters within 30 um. Every logic cell has a spare of each kind within
 32 um (Manhattan), the distance of a core corner from the nearest lattice

@@ -14,7 +14,7 @@ set pitch  [expr {int($::env(SPARE_PITCH) * $micron)}]
 
 # The cluster's cells are listed in flow/spare_cluster.txt, which the
 # metal-only ECO maps its logic onto. Two low ties per cluster hold the
-# inputs, so that no tie net carries more than 18 pins.
+# inputs, so that no tie net carries more than 21 pins.
 set cluster_cells {}
 set handle [open flow/spare_cluster.txt]
 foreach line [split [read $handle] \n] {
@@ -158,7 +158,7 @@ foreach site $sites {
     set members {}
     set ties    {}
     foreach side {a b} {
-        set tie [odb::dbInst_create $block $tie_master ${prefix}_tielo_$side]
+        set tie [odb::dbInst_create $block $tie_master ${prefix}_input_tie_$side]
         set net [odb::dbNet_create $block ${prefix}_tie_$side]
         $net setSigType SIGNAL
         [$tie findITerm L] connect $net
@@ -175,10 +175,10 @@ foreach site $sites {
         set inst [odb::dbInst_create $block [$db findMaster $master_name] ${prefix}_$name]
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
-            if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+            if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
                 continue
             }
-            $iterm connect [lindex $ties [expr {$pins / 18}]]
+            $iterm connect [lindex $ties [expr {$pins / 21}]]
             incr pins
         }
         $inst setLocation [expr {$x + ($offset % 4) * int(1.2 * $micron)}] [expr {$y + ($offset / 4) * $row_height}]
