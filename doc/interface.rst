@@ -518,8 +518,20 @@ in bits [31:8], the metal revision in bits [7:4] and the revision number of
 section 1 in bits [3:0]. It reads 0x52585701 in the base revision and
 0x52585702 in the final, which lets software and the testbench tell the
 revisions apart. The metal revision is 0 in release 1.1 of both revisions.
-Each of its bits is driven by a tie cell of its own, so that a change made in
-the metal layers alone can raise it to mark the changed layout.
+Each of its bits is driven by a tie cell of its own, and a change made in the
+metal layers alone raises one more bit, from bit 4 up, so that the field
+counts the metal changes as shown in the table below. A fifth metal change
+leaves the field at 0xF.
+
+==============  ==============  ==============================
+Metal changes   ID [7:4]        ID, base and final revision
+==============  ==============  ==============================
+none            0x0             0x52585701, 0x52585702
+1               0x1             0x52585711, 0x52585712
+2               0x3             0x52585731, 0x52585732
+3               0x7             0x52585771, 0x52585772
+4               0xF             0x525857F1, 0x525857F2
+==============  ==============  ==============================
 
 ``COEF`` resets to ``c[0]`` = 0x4000 (1.0) and all other taps 0 for every ramp
 code, so the compensator passes subcarriers unchanged. The coefficients are
