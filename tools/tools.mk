@@ -3,6 +3,7 @@
 # ====================================================================
 
 SYNTHESIS   = gatesyn tools/synth.tcl
+ECO_MAP     = gatesyn tools/eco_map.tcl
 REFERENCE   = gatesyn ref
 LAYOUT      = taskset -c $(FLOW_CPUS) laypnr -threads $(FLOW_THREADS) -exit
 EQUIVALENCE = eqcheck
