@@ -52,7 +52,7 @@ $(BUILD)/stamps/synth: $(RTL) $(SDC) tools/synth.tcl FORCE
 	$(call stamp,)
 
 $(BUILD)/stamps/floorplan: $(BUILD)/synth/rxw.v flow/libraries.tcl flow/floorplan.tcl flow/scan_swap.tcl \
-                           flow/macros.tcl flow/pins.tcl flow/pockets.tcl flow/grid.tcl $(SDC) $(FLOORPLAN_INPUTS) FORCE
+                           flow/macros.tcl flow/pins.tcl flow/pin_positions.txt flow/pockets.tcl flow/grid.tcl $(SDC) $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$(FLOORPLAN_SETTINGS))
 
 $(BUILD)/stamps/place: $(BUILD)/floorplan/rxw.odb flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_cluster.txt flow/report_timing.tcl $(SDC) FORCE

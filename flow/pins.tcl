@@ -1,58 +1,49 @@
 # ====================================================================
-# pins.tcl   Port placement by interface and pin order record
+# pins.tcl   Port placement of the release and pin order record
 # ====================================================================
 
 # Front end on the south edge, FFT issue and return on the east edge,
 # channel estimation on the north edge; register port, clocks, resets
-# and scan on the west edge, where no macro row reaches it.
+# and scan on the west edge, where no macro row reaches it. Release 1.0
+# fixed each port's place, which flow/pin_positions.txt records, and
+# every later netlist keeps it.
+set die_box  [$block getDieArea]
+set die_left [expr {[$die_box xMin] / double($micron)}]
+set die_low  [expr {[$die_box yMin] / double($micron)}]
+set die_right [expr {[$die_box xMax] / double($micron)}]
+set die_top  [expr {[$die_box yMax] / double($micron)}]
 
-# Bits of each lane's packed buses, as {port width} pairs.
-proc lane_bits {lane fields} {
-    set bits {}
-    foreach {port width} $fields {
-        for {set bit 0} {$bit < $width} {incr bit} {
-            lappend bits "$port\[[expr {$width * $lane + $bit}]\]"
-        }
+# Pin shapes are 24 nm wide and reach 84 nm into the die.
+set pin_depth 0.084
+set pin_width 0.024
+set handle [open flow/pin_positions.txt]
+set fixed 0
+foreach line [split [read $handle] \n] {
+    if {[string match #* $line] || [llength $line] != 4} {
+        continue
     }
-    return $bits
+    lassign $line edge along name layer
+    if {[$block findBTerm $name] eq "NULL"} {
+        error "pins: port $name of the release is not in the netlist"
+    }
+    switch -- $edge {
+        left   { set location [list [expr {$die_left + $pin_depth / 2}] $along]; set size [list $pin_depth $pin_width] }
+        right  { set location [list [expr {$die_right - $pin_depth / 2}] $along]; set size [list $pin_depth $pin_width] }
+        bottom { set location [list $along [expr {$die_low + $pin_depth / 2}]]; set size [list $pin_width $pin_depth] }
+        top    { set location [list $along [expr {$die_top - $pin_depth / 2}]]; set size [list $pin_width $pin_depth] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -placed_status
+    incr fixed
 }
+close $handle
 
-set front_end  {fe_valid 1 fe_stream 2 fe_start 1 fe_long 1 fe_i 16 fe_q 16}
-set fft_issue  {fi_valid 1 fi_stream 2 fi_start 1 fi_exp 4 fi_i 16 fi_q 16}
-set fft_return {fr_valid 1 fr_stream 2 fr_start 1 fr_exp 4 fr_i 16 fr_q 16}
-set channel_estimation {ce_valid 1 ce_stream 2 ce_start 1 ce_i 16 ce_q 16}
-
-set south_from [expr {$core_llx + 0.1 * ($east_x - $core_llx)}]
-set south_to   [expr {$east_x - 0.1 * ($east_x - $core_llx)}]
-set middle_y   [expr {($core_lly + $core_ury) / 2.0}]
-
-foreach lane {0 1} {
-    set_io_pin_constraint -region bottom:$south_from-$south_to \
-        -group -order -pin_names [lane_bits $lane $front_end]
-    set_io_pin_constraint -region top:$south_from-$south_to \
-        -group -order -pin_names [lane_bits $lane $channel_estimation]
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+    incr signal_ports [expr {[$bterm getSigType] ni {POWER GROUND}}]
 }
-
-set east_lanes [dict create \
-    0 [list $core_lly $middle_y] \
-    1 [list $middle_y $core_ury]]
-foreach lane {0 1} {
-    lassign [dict get $east_lanes $lane] from to
-    set_io_pin_constraint -region right:$from-$to \
-        -group -order -pin_names [concat [lane_bits $lane $fft_issue] [lane_bits $lane $fft_return]]
+if {$fixed != $signal_ports} {
+    error "pins: $fixed ports placed from the release, the netlist has $signal_ports"
 }
-
-# West edge: register port, then clocks, resets and test.
-lassign $west_span west_from west_to
-set register_port [concat csr_req csr_write csr_ack \
-    [lane_bits 0 {csr_addr 12 csr_wdata 32 csr_rdata 32}]]
-set clock_reset   {core_clk core_rst_n reg_clk reg_rst_n}
-set test_ports    [concat scan_en test_mode [lane_bits 0 {scan_in 16 scan_out 16}]]
-
-set_io_pin_constraint -region left:$west_from-$west_to -group -order \
-    -pin_names [concat $register_port $clock_reset $test_ports]
-
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
 # --------------------------------------------------------------------
 # Pin order record
