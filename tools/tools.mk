@@ -18,7 +18,7 @@ export CTS_ARGS = -max_skew $(CTS_MAX_SKEW)
 # --------------------------------------------------------------------
 
 tools-present:
-	@for tool in gatesyn laypnr poppy eqcheck openroad yosys klayout signoff python3 taskset; do \
+	@for tool in gatesyn laypnr poppy eqcheck openroad yosys sby klayout signoff python3 taskset; do \
 	    command -v $$tool > /dev/null || { echo "missing $$tool"; exit 1; }; \
 	done
 	@echo "tools-present: all found"
