@@ -211,7 +211,8 @@ ci:
 # The project's own checks run first; every one runs even after a miss,
 # and the sign-off command runs last whatever they gave. SIGNOFF_ARGS
 # passes options such as --record to it. make signoff does so for the
-# base revision and then for the final one, which adds the grid check.
+# base revision and then for the final one, which adds the grid check,
+# and then judges the metal-only ECO trial.
 OWN_CHECKS := check-floorplan scan-shift four-state vt-share clock-report spare-reach
 
 signoff-revision: $(BUILD)/views/done
@@ -225,6 +226,9 @@ signoff:
 	$(MAKE) signoff-revision || status=1; \
 	$(MAKE) check-grid || { echo "own check check-grid failed"; status=1; }; \
 	$(MAKE) final-signoff-revision || status=1; \
+	$(MAKE) detector-pick || { echo "own check detector-pick failed"; status=1; }; \
+	$(MAKE) trial-signoff || { echo "the metal-only ECO trial failed"; status=1; }; \
+	$(MAKE) eco-overflow-case || { echo "own check eco-overflow-case failed"; status=1; }; \
 	exit $$status
 
 # The bench, its coverage and its mutants have a folder of their own, so
@@ -324,6 +328,131 @@ final-test-ci: final-sources
 	signoff run signoff/rxw_final.toml --only lock,design,bench,coverage --out build/signoff/final_bench
 
 # --------------------------------------------------------------------
+# Metal-only ECO
+# --------------------------------------------------------------------
+
+# A changed RTL, given as a patch on a revision's sources, is
+# synthesized and compared with the released netlist. Its changed logic
+# is mapped onto the spare cells of a copy of the released routed
+# database, and only the nets that the change touches are rerouted.
+# ECO_FROM names the released build of a revision, or the folder of an
+# earlier ECO. The trial is a test input of the stage, applied to the
+# final revision, and its sign-off proves it against the changed RTL.
+ECO_PATCH   ?= tests/cases/eco_trial.patch
+ECO         ?= build/eco/trial
+ECO_FROM    ?= $(FINAL_FLOW)
+ECO_SOURCE  ?= $(FINAL_SRC)
+ECO_REVISION ?= final
+ECO_RTL      = $(addprefix $(ECO)/src/,$(RTL))
+LIB_FOLDER  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LIBERTY := $(foreach vt,LVT SLVT,$(LIB_FOLDER)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                   $(foreach family,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 \
+                       AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,$(LIB_FOLDER)/asap7sc7p5t_$(family).lib.gz)) \
+               $(LIB_FOLDER)/fakeram_256x128.lib $(LIB_FOLDER)/fakeram7_256x32.lib
+
+.PHONY: eco-released eco-synth eco-diff eco-edit eco-route eco-gds eco-stage trial-signoff eco-overflow-case
+
+# The released database is copied once, so that the stage and the
+# frozen check both start from it however the build moves on. Its GDS
+# is compared with the manifest of the release.
+eco-released: $(ECO)/released/rxw.odb
+$(ECO)/released/rxw.odb:
+	test -s $(ECO_FROM)/finish/rxw.odb || { echo "eco: no released layout in $(ECO_FROM)"; exit 1; }
+	mkdir -p $(@D)
+	cp $(ECO_FROM)/finish/rxw.odb $(ECO_FROM)/finish/rxw.def $(ECO_FROM)/finish/rxw.gds $(@D)/
+	cp $(ECO_FROM)/synth/rxw.v $(@D)/synth.v
+	sum=$$(sha256sum $(@D)/rxw.gds | cut -d' ' -f1); \
+	if grep -q "^$(ECO_REVISION) *rxw.gds .* $$sum$$" views/MANIFEST.txt; then \
+	    echo "released GDS equals the manifest's $(ECO_REVISION) GDS" > $(@D)/manifest.txt; \
+	else \
+	    echo "released GDS differs from the manifest's $(ECO_REVISION) GDS ($$sum)" > $(@D)/manifest.txt; \
+	fi; cat $(@D)/manifest.txt
+
+$(ECO)/stamps/sources: $(ECO_PATCH) FORCE
+	$(call stamp,)
+
+$(ECO)/src/patched: $(ECO)/stamps/sources $(ECO)/released/rxw.odb
+	rm -rf $(ECO)/src && mkdir -p $(ECO)/src
+	cp -r $(ECO_SOURCE)/rtl $(ECO)/src/
+	patch -p1 -s -d $(ECO)/src < $(ECO_PATCH)
+	touch $@
+
+eco-synth: $(ECO)/synth/rxw.v
+$(ECO)/synth/rxw.v: $(ECO)/src/patched
+	mkdir -p $(@D)
+	$(SYNTHESIS) $(@D) constraints/rxw_func.sdc $(ECO_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+# Logic is reused only from cells that the released layout still holds.
+eco-diff: $(ECO)/diff/logic.v
+$(ECO)/diff/logic.v: $(ECO)/synth/rxw.v scripts/eco_patch.py scripts/eco_logic.py
+	rm -rf $(@D) && mkdir -p $(@D)
+	python3 scripts/eco_patch.py --old $(ECO)/released/synth.v --new $(ECO)/synth/rxw.v --layout $(ECO)/released/rxw.def \
+	    --liberty $(ECO_LIBERTY) --out $(@D) > $(@D)/patch.log 2>&1 || { cat $(@D)/patch.log; exit 1; }
+	cat $(@D)/summary.txt
+	python3 scripts/eco_logic.py --patch $(@D)/patch.v --liberty $(ECO_LIBERTY) --out $@
+
+# The patch is mapped onto the spare kinds and given spares. Where a
+# kind runs short within reach, the patch is mapped again without that
+# kind, up to four times; inverters, NAND2 and NOR2 are never given up.
+ECO_KEPT_KINDS := INVx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+
+eco-edit: $(ECO)/edit/rxw.odb
+$(ECO)/edit/rxw.odb: $(ECO)/diff/logic.v flow/spare_cluster.txt flow/metal_eco.tcl flow/libraries.tcl
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp flow/spare_cluster.txt $(@D)/kinds.txt
+	for round in 1 2 3 4 5; do \
+	    $(ECO_MAP) $(ECO)/diff/logic.v $(ECO)/diff/mapped.v $(@D)/kinds.txt > $(@D)/map_$$round.log 2>&1 \
+	        || { tail -20 $(@D)/map_$$round.log; exit 1; }; \
+	    grep -A12 '^=== eco_patch' $(@D)/map_$$round.log | grep '_ASAP7_'; \
+	    if STAGE_IN=$(ECO)/released/rxw.odb ECO_DIFF=$(ECO)/diff STAGE_OUT=$(@D) \
+	        $(LAYOUT) flow/metal_eco.tcl > $(@D)/eco_$$round.log 2>&1; then \
+	        cp $(@D)/eco_$$round.log $(@D)/eco.log; cat $(@D)/summary.txt; exit 0; \
+	    fi; \
+	    cp $(@D)/eco_$$round.log $(@D)/eco.log; \
+	    kind=$$(sed -n 's/^ECO STOP: patch cell .* needs a free \([A-Za-z0-9_]*\) within .*/\1/p' $(@D)/eco.log); \
+	    if [ -z "$$kind" ] || [ $$round -eq 5 ] || echo "$(ECO_KEPT_KINDS)" | grep -qw "$$kind"; then \
+	        grep -m 3 'ECO STOP\|Error' $(@D)/eco.log; tail -3 $(@D)/eco.log; exit 1; \
+	    fi; \
+	    echo "eco: $$kind runs short, mapping again without it"; \
+	    grep -v "$$kind" $(@D)/kinds.txt > $(@D)/kinds.next && mv $(@D)/kinds.next $(@D)/kinds.txt; \
+	done; exit 1
+
+eco-route: $(ECO)/finish/rxw.odb
+$(ECO)/finish/rxw.odb: $(ECO)/edit/rxw.odb flow/metal_eco_route.tcl flow/fill.tcl
+	rm -rf $(@D) && mkdir -p $(@D)
+	STAGE_IN=$(ECO)/edit/rxw.odb ECO_BEFORE=$(ECO)/edit/before.txt STAGE_OUT=$(@D) \
+	    $(LAYOUT) flow/metal_eco_route.tcl > $(@D)/route.log 2>&1 || { grep -m 3 'ECO STOP\|Error' $(@D)/route.log; tail -5 $(@D)/route.log; exit 1; }
+	cat $(@D)/summary.txt
+
+eco-gds: $(ECO)/finish/rxw.gds
+$(ECO)/finish/rxw.gds: $(ECO)/finish/rxw.odb flow/merge_gds.py scripts/eco_layers.py
+	klayout -zz -rd def_file=$(ECO)/finish/rxw.def -rd gds_file=$@ -r flow/merge_gds.py > $(ECO)/finish/merge.log 2>&1 \
+	    || { tail -20 $(ECO)/finish/merge.log; exit 1; }
+	python3 scripts/eco_layers.py $(ECO)/released/rxw.def $(ECO)/finish/rxw.def --touched $(ECO)/edit/touched.txt \
+	    --out $(ECO)/finish/layers.txt
+
+eco-stage: $(ECO)/finish/rxw.gds
+
+# The trial is judged by a sign-off configuration of its own, whose
+# frozen check holds the base layers against the released layout.
+TRIAL_CHECKS := lock,frozen,equiv,structure,placement,routing,antenna,drc,lvs,parasitics,slack,electrical,clocks,constrained
+
+trial-signoff: final-sources
+	$(MAKE) eco-stage
+	signoff run signoff/rxw_trial.toml --only $(TRIAL_CHECKS) --out build/signoff/rxw_trial
+
+# A change that needs more spares than the region holds must stop the
+# stage before it changes anything.
+eco-overflow-case: final-sources
+	rm -rf build/eco/overflow/edit
+	if $(MAKE) eco-edit ECO=build/eco/overflow ECO_PATCH=tests/cases/eco_overflow.patch > build/eco/overflow.log 2>&1; then \
+	    echo "eco-overflow-case: the stage took the change"; exit 1; \
+	fi
+	grep 'ECO STOP: patch cell .* needs a free' build/eco/overflow.log \
+	    || { tail -20 build/eco/overflow.log; echo "eco-overflow-case: the stage failed for another reason"; exit 1; }
+	@echo "eco-overflow-case: the stage stopped as it must"
+
+# --------------------------------------------------------------------
 # Project checks
 # --------------------------------------------------------------------
 
@@ -410,6 +539,33 @@ spare-reach: $(BUILD)/finish/rxw.gds
 	fi
 	grep -m 3 '^FAIL' $(CHECKS)/spare_reach_case.txt
 	@echo "spare-reach: the case failed as it must"
+
+# The detector's blocked pick is reachable: a model check of one lane
+# must find a return sequence that makes it act, and must not find one
+# in the RTL edited by tests/cases/detector_pick_no_drain.sed.
+DETECTOR_PICK_SOURCES := rtl/rxw_detector.v rtl/rxw_compensator.v rtl/rxw_booth_multiply.v rtl/rxw_sram_256x128.v \
+                         rtl/rxw_clock_gate.v models/ICGx1_ASAP7_75t_L.v models/fakeram_256x128.v \
+                         scripts/detector_blocked_pick.sv scripts/detector_blocked_pick.sby
+
+.PHONY: detector-pick
+detector-pick:
+	mkdir -p $(CHECKS)/detector_pick
+	sby -f -d $(CHECKS)/detector_pick/reach scripts/detector_blocked_pick.sby > $(CHECKS)/detector_pick/reach.log 2>&1 \
+	    || { tail -20 $(CHECKS)/detector_pick/reach.log; echo "detector-pick: the blocked pick was not reached"; exit 1; }
+	grep -m 1 'failed assertion detector_blocked_pick\.' $(CHECKS)/detector_pick/reach.log
+	@echo "detector-pick: the RTL edited by tests/cases/detector_pick_no_drain.sed must fail"
+	rm -rf $(CHECKS)/detector_pick/case
+	mkdir -p $(CHECKS)/detector_pick/case/rtl $(CHECKS)/detector_pick/case/models $(CHECKS)/detector_pick/case/scripts
+	for file in $(DETECTOR_PICK_SOURCES); do sed -f tests/cases/detector_pick_no_drain.sed $$file > $(CHECKS)/detector_pick/case/$$file; done
+	if cat $(DETECTOR_PICK_SOURCES) | cmp -s - <(cd $(CHECKS)/detector_pick/case && cat $(DETECTOR_PICK_SOURCES)); then \
+	    echo "detector-pick: the case no longer changes the RTL"; exit 1; \
+	fi
+	if (cd $(CHECKS)/detector_pick/case && sby -f -d run scripts/detector_blocked_pick.sby) > $(CHECKS)/detector_pick/case.log 2>&1; then \
+	    echo "detector-pick: the edited detector reached the blocked pick"; exit 1; \
+	fi
+	grep -m 1 'returned PASS' $(CHECKS)/detector_pick/case.log \
+	    || { tail -20 $(CHECKS)/detector_pick/case.log; echo "detector-pick: the case failed for another reason"; exit 1; }
+	@echo "detector-pick: the edited detector failed as it must"
 
 # Three corners and the late-register case run side by side, in about
 # three minutes and 10 GB.

@@ -40,7 +40,7 @@ export SCAN_CHAINS         ?= 16
 # One spare cluster on each lattice cell of this pitch, um, and the
 # distance within which every logic cell must have a spare of each kind
 export SPARE_PITCH         ?= 18
-export SPARE_BOUND         ?= 32
+export SPARE_BOUND         ?= 40
 
 # --------------------------------------------------------------------
 # Clock tree
@@ -62,3 +62,11 @@ export HOLD_MARGIN         ?= 8
 
 export MIN_ROUTING_LAYER   ?= M2
 export MAX_ROUTING_LAYER   ?= M7
+
+# --------------------------------------------------------------------
+# Metal-only ECO
+# --------------------------------------------------------------------
+
+# Farthest that a patch cell's spare may stand from the pins that it
+# joins, um (Manhattan)
+export SPARE_REACH         ?= 40
