@@ -210,9 +210,9 @@ ci:
 
 # The project's own checks run first; every one runs even after a miss,
 # and the sign-off command runs last whatever they gave. SIGNOFF_ARGS
-# passes options such as --record to it. make signoff does so for the
-# base revision and then for the final one, which adds the grid check,
-# and then judges the metal-only ECO trial.
+# passes options such as --record to it. make signoff does so for both
+# revisions side by side, with the final one on cores of its own, adds
+# the grid check, and then judges the metal-only ECO trial.
 OWN_CHECKS := check-floorplan scan-shift four-state vt-share clock-report spare-reach
 
 signoff-revision: $(BUILD)/views/done
@@ -222,10 +222,15 @@ signoff-revision: $(BUILD)/views/done
 	exit $$status
 
 signoff:
+	$(MAKE) floorplan final-start
+	mkdir -p build/signoff
 	status=0; \
-	$(MAKE) signoff-revision || status=1; \
+	$(MAKE) signoff-revision > build/signoff/make_base.log 2>&1 & base=$$!; \
+	$(MAKE) final-signoff-revision FLOW_CPUS=7-14 > build/signoff/make_final.log 2>&1 & final=$$!; \
+	wait $$base || status=1; \
+	wait $$final || status=1; \
+	cat build/signoff/make_base.log build/signoff/make_final.log; \
 	$(MAKE) check-grid || { echo "own check check-grid failed"; status=1; }; \
-	$(MAKE) final-signoff-revision || status=1; \
 	$(MAKE) detector-pick || { echo "own check detector-pick failed"; status=1; }; \
 	$(MAKE) trial-signoff || { echo "the metal-only ECO trial failed"; status=1; }; \
 	$(MAKE) eco-overflow-case || { echo "own check eco-overflow-case failed"; status=1; }; \
