@@ -176,10 +176,15 @@ table of section 1.
      - Two detector lines were never reached: the blocked pick and the write
        that queued a sweep.
      - low
-     - The queue is gone with B1. The blocked pick acts only when a stream's
-       entry waits behind its own running sweep. No return order tried since
-       reaches it, and it stays listed as uncovered.
-     - coverage report of the bench
+     - The queue is gone with B1. The blocked pick is reachable: it acts
+       when a slot's sweep starts a few cycles after the stream's previous
+       sweep has read its last word, so that the new sweep's M x T product
+       waits for the previous decision while the next symbol's first PRB
+       arrives. One case is NPRB falling from 264 to 1 with SLOT_LEN 1 and
+       the short symbol returned 251 to 253 cycles after the long one. No
+       bench run reaches it, and it stays listed as uncovered in the bench.
+     - the detector-pick model check of one lane, which reaches the arm and
+       fails on the RTL with the product's drain wait removed
 
 3 Final revision
 ================
@@ -289,3 +294,141 @@ section 1.
      - low
      - Both figures and the citation are corrected.
      - final revision README, section 4
+
+4 ECO readiness
+===============
+
+The spare plan, the metal revision field and the metal-only ECO stage were
+reviewed against the requirements and the plan alone, by reading the
+scripts, synthesizing changed copies of the RTL, querying the final
+revision's routed database and running the stage's own steps on copies. No
+layout or sign-off run was part of the review. The findings are listed in
+the table below in the same form as section 1. The trial and the class
+cases are the stage's runs on the patches of ``tests/cases``
+(``eco_trial``, ``eco_rounding``, ``eco_saturation``, ``eco_decision``,
+``eco_register``, ``eco_overflow``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The spare flip-flops' clock pins were left open: the tie loop took
+       only pins of signal use, and the stage's search for free spares
+       failed on the open pin.
+     - high
+     - Clock pins are tied with the other inputs.
+     - sign-off structure check of both revisions; the trial's run
+   * - E2
+     - The stage rewired spares, tie nets and port buffers under
+       dont_touch, which the layout tool refuses.
+     - high
+     - Cells and nets are freed while they are rewired and bound again
+       afterwards.
+     - the trial's run
+   * - E3
+     - The difference step was given no macro views and stopped on every
+       patch.
+     - high
+     - The SRAM Liberty files are passed with the cells'.
+     - the trial's run
+   * - E4
+     - Logic was reused from cells of the synthesized netlist that
+       placement repair had removed from the layout.
+     - high
+     - Reuse is limited to instances of the released layout's DEF.
+     - the trial's run
+   * - E5
+     - A change of the window shift's rounding needs about 52 spares a
+       stream, more XOR2 and AND2 than the clusters near the fold logic
+       hold. The plan's gate counts were estimates.
+     - high
+     - Clusters carry two XOR2, XNOR2 and AND2 each, and a kind that runs
+       short is mapped around. The plan's table gives the stage's measured
+       counts, and a class that does not fit is stated as beyond a
+       metal-only change.
+     - class cases; plan section 6.5
+   * - E6
+     - Patch cells that touch no released pin were all aimed at the mean
+       of the whole patch, far from their neighbours.
+     - medium
+     - Cells are placed in order of known neighbours, each aimed at its
+       released pins and the spares already chosen for its neighbours.
+     - the trial's spare distances (run record)
+   * - E7
+     - An ``assign`` of the patch (a changed point fed by an existing
+       signal) was dropped when the patch was rewritten as logic.
+     - medium
+     - Assignments pass through to the mapped patch and become plain
+       connections.
+     - not covered by a committed case
+   * - E8
+     - No spare gives logic 0, so a patch with a constant or a lowered tie
+       stops.
+     - medium
+     - Each cluster holds a free low tie.
+     - not covered by a committed case
+   * - E9
+     - The metal revision's code after a change, and the ID then read, were
+       not specified.
+     - medium
+     - Specification section 9.2 gives the code (0, 1, 3, 7, 15) and the ID
+       of each step.
+     - the trial's equivalence to its changed RTL, which reads 0x52585712
+   * - E10
+     - The trial's configuration named the final revision's RTL and ran few
+       checks.
+     - medium
+     - The trial has a design file of its own and runs frozen, equiv,
+       structure, placement, routing, antenna, decks, parasitics, slack,
+       electrical, clocks and constrained.
+     - the trial's sign-off run
+   * - E11
+     - A patch output that replaces a hold-buffered connection can lose
+       its hold fix, and the stage reported slack without acting on it.
+     - medium
+     - The stage fails when the changed layout misses setup or hold. There
+       are no delay cells among the spares; a BUFx2 serves.
+     - the trial's run (before and after at both corners)
+   * - E12
+     - The difference step judges unchanged logic on random patterns, so a
+       changed compare against a wide constant can be missed.
+     - medium
+     - Two pattern sets of 8,192 with biased bit probabilities. The
+       project's equivalence checker did not decide the patched netlist
+       against the changed RTL (inconclusive after 14.5 minutes), so the
+       proof rests on the trial's sign-off equivalence, which fails such a
+       miss after routing.
+     - open: a miss costs a routing run and is caught at sign-off
+   * - E13
+     - Nets that the router rerouted without being rewired went unseen.
+     - low
+     - The stage lists them by layer beside the rewired ones.
+     - the trial's run record
+   * - E14
+     - A patch could load an input port that has no port buffer.
+     - low
+     - The stage stops on such a port.
+     - not covered by a committed case
+   * - E15
+     - The released copy was not compared with the release.
+     - low
+     - The stage records whether the released GDS equals the manifest's.
+     - the trial's run record
+   * - E16
+     - A new register's clock is taken from a named register of the same
+       clock net, which may stand far from the spare.
+     - low
+     - Not changed.
+     - open
+   * - E17
+     - The spare-reach check bounds the distance to one spare of each kind,
+       not the number free near a unit.
+     - low
+     - Not changed.
+     - open

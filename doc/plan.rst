@@ -243,22 +243,30 @@ implemented in the base's floorplan database (``eco/final``).
 
 Both revisions carry spare cells, so that a late change of the final
 revision's fixed-point scaling, or a fix to the base revision as the
-fallback, can be made in the metal layers alone. The expected changes and the
-gates that each needs are estimated in the table below from the units' logic.
+fallback, can be made in the metal layers alone. The expected change
+classes were each given to the metal-only ECO stage as a change of the final
+revision's RTL, on its release 1.1 layout. The table below gives the cells
+of the logic difference, the spares after mapping onto the spare kinds, and
+the outcome.
 
-=======================================  ============================  ==========
-Change class                             Example                       Gates
-=======================================  ============================  ==========
-exponent logic of ingress and window     reference point of the peak   5 to 15 per stream
-window engine's shift                    rounding of one shift step    10 to 30 per stream
-compensator's scaling and saturation     saturation limit or test      10 to 25 per lane
-detector's decision                      threshold compare             10 to 20 per stream
-register fields                          new control bit, read path    3 to 8 per bit
-=======================================  ============================  ==========
+=======================================  ============================  =====  ======  ==========================
+Change class                             Case                          Cells  Spares  Outcome
+=======================================  ============================  =====  ======  ==========================
+exponent logic of the window engines     reference point one bit up    18     48      fits, 1 spare tie more
+register fields                          RAMP_CFG code limited to 3    41     64      fits
+detector's decision                      first threshold, > for >=     59     157     stops: OR2 short
+compensator's saturation                 negative limit -32767         48     125     stops: NAND2 short
+window engine's shift                    ties rounded up, not to even  201    312     stops: OAI22, then OR2
+compensator's shifter input              one bit more (must stop)      219    --      stops
+=======================================  ============================  =====  ======  ==========================
 
-A change of a whole datapath, such as the compensator's shifter of 16 bits by
-4 exponent bits, needs hundreds of gates in one place and is not a metal-only
-change. The stage that maps a change onto the spares stops on such a change.
+The difference step takes the changed points' cones from the resynthesized
+netlist and reuses released logic only where a net of equal function is
+found, so a patch carries three to ten times the gates of the change itself.
+The detector, saturation and rounding classes therefore need more spares in
+one region than the clusters hold, and each of them stops the stage before
+any change. A smaller patch needs the difference to rewire existing cells;
+the stage does not do that.
 
 One cluster holds the cells in the table below. The kinds are the two-input
 gates and the AND-OR forms that synthesis uses most, with two of the XOR,
@@ -304,13 +312,12 @@ tree builder refuses under dont_touch.
 
 This gives 64 clusters, 1,344 spare cells and 128 ties for their inputs,
 about 1.5% of the placed cells, inside the 1% to 2% that is usual for a block
-before tape-out.
-A change of 20 gates in one unit then finds spares of each kind in three to
-four clusters within 30 um. Every logic cell has a spare of each kind within
-32 um (Manhattan), the distance of a core corner from the nearest lattice
-point. The project's spare-reach check measures it on each routed layout.
-Spares are counted apart from the function: the synthesized netlist holds
-none of them.
+before tape-out. Every logic cell must have a spare of each kind within 40 um
+(Manhattan), the reach within which the metal-only ECO stage takes a spare.
+The project's spare-reach check measures it on each routed layout. The
+farthest cells are port and hold buffers at the east edge, where the macros
+of the east column push the nearest clusters west. Spares are counted apart
+from the function: the synthesized netlist holds none of them.
 
 7 Timing budgets
 ================
