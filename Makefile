@@ -364,8 +364,9 @@ eco-released: $(ECO)/released/rxw.odb
 $(ECO)/released/rxw.odb:
 	test -s $(ECO_FROM)/finish/rxw.odb || { echo "eco: no released layout in $(ECO_FROM)"; exit 1; }
 	mkdir -p $(@D)
-	cp $(ECO_FROM)/finish/rxw.odb $(ECO_FROM)/finish/rxw.def $(ECO_FROM)/finish/rxw.gds $(@D)/
+	cp $(ECO_FROM)/finish/rxw.odb $(ECO_FROM)/finish/rxw.def $(ECO_FROM)/finish/rxw.gds $(ECO_FROM)/finish/rxw.v $(@D)/
 	cp $(ECO_FROM)/synth/rxw.v $(@D)/synth.v
+	python3 scripts/eco_reuse.py --synth $(@D)/synth.v --layout $(@D)/rxw.v --out $(@D)/reuse.def
 	sum=$$(sha256sum $(@D)/rxw.gds | cut -d' ' -f1); \
 	if grep -q "^$(ECO_REVISION) *rxw.gds .* $$sum$$" views/MANIFEST.txt; then \
 	    echo "released GDS equals the manifest's $(ECO_REVISION) GDS" > $(@D)/manifest.txt; \
@@ -387,11 +388,13 @@ $(ECO)/synth/rxw.v: $(ECO)/src/patched
 	mkdir -p $(@D)
 	$(SYNTHESIS) $(@D) constraints/rxw_func.sdc $(ECO_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
-# Logic is reused only from cells that the released layout still holds.
+# Logic is reused only from cells whose logic the released layout still
+# holds: layout repair moves loads between inverters and buffers, so a
+# cell of the synthesized netlist can compute another function there.
 eco-diff: $(ECO)/diff/logic.v
 $(ECO)/diff/logic.v: $(ECO)/synth/rxw.v scripts/eco_patch.py scripts/eco_logic.py
 	rm -rf $(@D) && mkdir -p $(@D)
-	python3 scripts/eco_patch.py --old $(ECO)/released/synth.v --new $(ECO)/synth/rxw.v --layout $(ECO)/released/rxw.def \
+	python3 scripts/eco_patch.py --old $(ECO)/released/synth.v --new $(ECO)/synth/rxw.v --layout $(ECO)/released/reuse.def \
 	    --liberty $(ECO_LIBERTY) --out $(@D) > $(@D)/patch.log 2>&1 || { cat $(@D)/patch.log; exit 1; }
 	cat $(@D)/summary.txt
 	python3 scripts/eco_logic.py --patch $(@D)/patch.v --liberty $(ECO_LIBERTY) --out $@

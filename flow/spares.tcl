@@ -208,5 +208,8 @@ foreach inst $spares {
 set_dont_touch [get_cells $kept]
 set_dont_touch [get_nets [lmap net $tie_nets {$net getName}]]
 
+# The new cells' supply pins join the grid's nets.
+global_connect
+
 puts [format "spares: %d clusters of %d cells at a %.1f um pitch, %d cells" \
     $cluster [expr {[llength $cluster_cells] / 2 + 2}] [expr {$pitch / double($micron)}] [llength $spares]]
