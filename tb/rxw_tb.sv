@@ -193,18 +193,28 @@ module rxw_tb;
   // ------------------------------------------------------------------
   // One server process drives and checks every transfer, so that this
   // code exists once in the compiled model. Callers post a request and
-  // wait until its ticket is done, which grants the port in request order.
+  // wait until it is done. The port goes to the oldest request of the
+  // highest rank: writes placed in time by a run, then the ramp writes of
+  // stream programs, then the rest.
 
-  localparam int NREQ     = 64;
+  localparam int NREQ     = 512;
   localparam int OP_WRITE = 0;
   localparam int OP_READ  = 1;
   localparam int OP_CUT   = 2;
   localparam int OP_FLUSH = 3;
 
+  localparam int RANK_PLAIN = 0;
+  localparam int RANK_RAMP  = 1;
+  localparam int RANK_TIMED = 2;
+
   int          req_posted = 0;
-  int          req_done = 0;
+  int          req_open = 0;
   event        req_new;
   event        req_end;
+  int          req_rank   [NREQ];
+  bit          req_over   [NREQ];
+  bit          req_weight [NREQ];
+  int          weights_left = 0;
   int          req_op     [NREQ];
   logic [11:0] req_addr   [NREQ];
   logic [31:0] req_data   [NREQ];
@@ -220,16 +230,23 @@ module rxw_tb;
   bit          req_drop   [NREQ];
 
   longint reg_edges = 0;
+  bit     port_ready = 0;
 
   // the port reset is low from time 0 and acts within 3 reg_clk cycles
   always @(posedge reg_clk) begin
     reg_edges++;
+    port_ready = 0;
     if (reg_edges > 5 && $isunknown(csr_ack)) fail("csr_ack unknown");
   end
 
-  function automatic int csr_post(input int op, input logic [11:0] addr, input logic [31:0] data, input bit lax);
+  function automatic int csr_post(input int op, input logic [11:0] addr, input logic [31:0] data, input bit lax,
+                                  input int rank = RANK_PLAIN);
     int slot;
+    if (req_posted - req_open >= NREQ) fail("bench: register requests overran their slots");
     slot = req_posted % NREQ;
+    req_rank[slot] = rank;
+    req_over[slot] = 0;
+    req_weight[slot] = 0;
     req_op[slot] = op;
     req_addr[slot] = addr;
     req_data[slot] = data;
@@ -240,20 +257,19 @@ module rxw_tb;
   endfunction
 
   task automatic csr_transfer(input int op, input logic [11:0] addr, input logic [31:0] data, input bit lax,
-                              output logic [31:0] rdata, output longint a, output longint b);
-    int ticket, slot;
-    ticket = req_posted;
-    slot = csr_post(op, addr, data, lax);
-    while (req_done <= ticket) @(req_end);
+                              output logic [31:0] rdata, output longint a, output longint b, input int rank = RANK_PLAIN);
+    int slot;
+    slot = csr_post(op, addr, data, lax, rank);
+    while (!req_over[slot]) @(req_end);
     rdata = req_rdata[slot];
     a = req_a[slot];
     b = req_b[slot];
   endtask
 
-  task automatic csr_wr(input logic [11:0] addr, input logic [31:0] data);
+  task automatic csr_wr(input logic [11:0] addr, input logic [31:0] data, input int rank = RANK_PLAIN);
     logic [31:0] rdata;
     longint      a, b;
-    csr_transfer(OP_WRITE, addr, data, 0, rdata, a, b);
+    csr_transfer(OP_WRITE, addr, data, 0, rdata, a, b, rank);
   endtask
 
   task automatic csr_rd(input logic [11:0] addr, output logic [31:0] data, input bit lax = 0);
@@ -261,10 +277,10 @@ module rxw_tb;
     csr_transfer(OP_READ, addr, 0, lax, data, a, b);
   endtask
 
-  task automatic csr_check(input logic [11:0] addr);
+  task automatic csr_check(input logic [11:0] addr, input int rank = RANK_PLAIN);
     logic [31:0] data;
     longint      a, b;
-    csr_transfer(OP_READ, addr, 0, 0, data, a, b);
+    csr_transfer(OP_READ, addr, 0, 0, data, a, b, rank);
   endtask
 
   // reads held back while their stream was returning
@@ -282,8 +298,14 @@ module rxw_tb;
   task automatic csr_raw(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input bit lax,
                          output logic [31:0] rdata, output longint a, output longint b);
     int n;
-    @(posedge reg_clk);
-    #1.0;
+
+    // A transfer that follows another raises csr_req in the cycle in
+    // which the one before saw csr_ack low.
+    if (!port_ready) begin
+      @(posedge reg_clk);
+      #1.0;
+    end
+    port_ready = 0;
     csr_req = 1;
     csr_write = write;
     csr_addr = addr;
@@ -307,6 +329,9 @@ module rxw_tb;
     if (trace) $display("trace %0d: register %s %03x %08x, cycles %0d-%0d", cycle, write ? "write" : "read", addr,
                         write ? wdata : rdata, a, b);
     csr_req = 0;
+    csr_write = rand_range(0, 1);
+    csr_addr = 12'(rand32());
+    csr_wdata = rand32();
     n = 0;
     do begin
       @(posedge reg_clk);
@@ -314,9 +339,7 @@ module rxw_tb;
     end while (csr_ack !== 1'b0 && n < 64);
     if (n > 9 && !lax) fail($sformatf("register %03x: csr_ack fell %0d reg_clk cycles after csr_req", addr, n - 1));
     #1.0;
-    csr_write = rand_range(0, 1);
-    csr_addr = 12'(rand32());
-    csr_wdata = rand32();
+    port_ready = 1;
   endtask
 
   // writes that change what a symbol latches at its return
@@ -324,14 +347,21 @@ module rxw_tb;
     return addr == ADDR_NPRB || addr == ADDR_SLOT_LEN || (addr >= ADDR_COEF && addr < ADDR_COEF + 25);
   endfunction
 
+  function automatic int csr_next();
+    int slot;
+    slot = -1;
+    for (int t = req_open; t < req_posted; t++)
+      if (!req_over[t % NREQ] && (slot < 0 || req_rank[t % NREQ] > req_rank[slot])) slot = t % NREQ;
+    return slot;
+  endfunction
+
   initial begin
     int          slot;
     bit          hold;
     logic [11:0] addr;
     forever begin
-      while (req_done == req_posted) @(req_new);
-      if (req_posted - req_done > NREQ) fail("bench: register requests overran their slots");
-      slot = req_done % NREQ;
+      while (req_open == req_posted) @(req_new);
+      slot = csr_next();
       addr = req_addr[slot];
       case (req_op[slot])
         OP_WRITE: begin
@@ -355,7 +385,12 @@ module rxw_tb;
         OP_FLUSH: check_deferred();
         default:  fail("bench: unknown register request");
       endcase
-      req_done++;
+      if (req_weight[slot]) begin
+        weights_left--;
+        weights_pending = weights_left > 0;
+      end
+      req_over[slot] = 1;
+      while (req_open < req_posted && req_over[req_open % NREQ]) req_open++;
       -> req_end;
     end
   end
@@ -424,19 +459,47 @@ module rxw_tb;
   localparam int COEF_EXTREME  = 2;
   localparam int COEF_RANDOM   = 3;
 
-  // lane -1 writes both lanes through the broadcast window
-  task automatic load_weights(input int table_index, input int lane, input int words = 120);
+  // Posts the weight writes and returns at once. Lane -1 writes both
+  // lanes through the broadcast window. A symbol takes its weights at
+  // issue, so the first programs may start before the port has written
+  // them all.
+  function automatic void post_weights(input int table_index, input int lane);
     logic [11:0] base;
+    int          slot;
     base = lane < 0 ? ADDR_WEIGHT2 : ADDR_WEIGHT + 12'(256 * lane);
-    for (int w = 0; w < words; w++) csr_wr(base + 12'(w), weight_tables[256 * table_index + w]);
+    for (int w = 0; w < 120; w++) begin
+      slot = csr_post(OP_WRITE, base + 12'(w), weight_tables[256 * table_index + w], 0);
+      req_weight[slot] = 1;
+      weights_left++;
+    end
+    weights_pending = 1;
+  endfunction
+
+  // Waits until the weight writes left end `lead` cycles from now at the
+  // latest, with the ramp writes of six starting programs ahead of them.
+  task automatic wait_weights(input longint lead);
+    while (170 * (weights_left + 12) + 1500 > lead) @(req_end);
   endtask
+
+  // cycles from the start of the programs to their first issue, at three
+  // cycles per sample up to the shortest window end
+  function automatic longint issue_lead();
+    longint lead, at;
+    lead = NEVER;
+    for (int s = 0; s < 6; s++) begin
+      if (prog_n[s] == 0) continue;
+      at = 3 * (window_start(prog_long[s][0]) + FFT_SIZE - 1) + prog_gap[s][0];
+      if (at < lead) lead = at;
+    end
+    return lead;
+  endfunction
 
   task automatic load_coef(input int set);
     for (int i = 0; i < 25; i++) csr_wr(ADDR_COEF + 12'(i), coef_sets[25 * set + i]);
   endtask
 
   task automatic set_ramp(input int s, input int code);
-    csr_wr(ADDR_RAMP_CFG + 12'(s), code < 0 ? 32'd0 : 32'(8 | code));
+    csr_wr(ADDR_RAMP_CFG + 12'(s), code < 0 ? 32'd0 : 32'(8 | code), RANK_RAMP);
   endtask
 
   task automatic wait_core(input int n);
@@ -451,18 +514,24 @@ module rxw_tb;
     while (sym_state[id] != ST_ISSUED && sym_state[id] != ST_ABANDONED) @(posedge core_clk);
   endtask
 
-  // Waits until everything sent has left, plus time for the last
-  // decisions. One process does the waiting for every caller.
+  // Waits until everything sent before symbol serial `from` has left,
+  // plus time for the last decisions, whose reads are exact once
+  // DECISION_BOUND cycles have passed. One process does the waiting for
+  // every caller.
+  localparam int QUIET_MARGIN = DECISION_BOUND + 40;
+
   int   quiet_asked = 0;
   int   quiet_done = 0;
   int   quiet_margin;
+  int   quiet_from;
   event quiet_ask;
   event quiet_end;
 
-  task automatic wait_quiet(input int margin = 1200);
+  task automatic wait_quiet(input int margin = QUIET_MARGIN, input int from = NO_HOLD);
     int ticket;
     ticket = quiet_asked++;
     quiet_margin = margin;
+    quiet_from = from;
     -> quiet_ask;
     while (quiet_done <= ticket) @(quiet_end);
   endtask
@@ -471,8 +540,8 @@ module rxw_tb;
     longint limit;
     while (quiet_done == quiet_asked) @(quiet_ask);
     limit = cycle + 400000;
-    while (!sb_idle() && cycle < limit) @(posedge core_clk);
-    if (!sb_idle()) fail("traffic did not drain");
+    while (!sb_idle_before(quiet_from) && cycle < limit) @(posedge core_clk);
+    if (!sb_idle_before(quiet_from)) fail("traffic did not drain");
     wait_core(quiet_margin);
     csr_flush();
     quiet_done++;
@@ -585,9 +654,96 @@ module rxw_tb;
     -> prog_start;
   endtask
 
+  task automatic finish_programs();
+    while (programs_running > 0) @(posedge core_clk);
+  endtask
+
   task automatic run_programs();
     start_programs();
-    while (programs_running > 0) @(posedge core_clk);
+    finish_programs();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Phases started behind the one before
+  // ------------------------------------------------------------------
+  // A phase's programs may start while the phase before still issues and
+  // returns. Their symbols follow the last ones of each stream, and their
+  // returns are gated until the phase before has drained and been read
+  // back and the new phase's registers are written. The start waits until
+  // that work fits ahead of the new phase's earliest return, so the gate
+  // holds no return and each phase runs as it would alone.
+
+  int behind_from = NO_HOLD;
+  bit behind_begun;
+  int behind_overflows [2];
+
+  // earliest return of the programs, in cycles after their start
+  function automatic longint programs_lead();
+    longint lead, at;
+    lead = NEVER;
+    for (int s = 0; s < 6; s++) begin
+      if (prog_n[s] == 0) continue;
+      at = 3 * (window_start(prog_long[s][0]) + FFT_SIZE - 1) + 3 * (FFT_SIZE - 1) + fft_latency[s / 3]
+           + prog_gap[s][0] + prog_delay[s][0];
+      if (at < lead) lead = at;
+    end
+    return lead;
+  endfunction
+
+  function automatic bit issue_waiting();
+    for (int s = 0; s < 6; s++) if (pend_sym[s] >= 0) return 1;
+    return 0;
+  endfunction
+
+  // symbols from here on belong to the next phase, and their returns are gated
+  function automatic void gate_next();
+    behind_from = sym_count;
+    gated_from = sym_count;
+    behind_begun = 0;
+    for (int l = 0; l < 2; l++) behind_overflows[l] = overflows[l];
+  endfunction
+
+  // The caller drains the phase before, then makes `transfers` register
+  // transfers before open_behind. Where the new symbols take their ramps
+  // from the detector, settled holds them until the decisions of the
+  // phase before are final, as they would be for a phase run alone.
+  task automatic start_behind(input int transfers, input bit settled = 0);
+    gate_next();
+    fork
+      automatic int work = transfers;
+      automatic bit after = settled;
+      start_when_due(work, after);
+    join_none
+  endtask
+
+  // The ramp writes of the new programs take the port ahead of the
+  // caller's transfers, and are counted with them.
+  task automatic start_when_due(input int transfers, input bit settled);
+    longint lead, drained, due;
+    while (fe_busy() || issue_waiting()) @(posedge core_clk);
+    lead = programs_lead();
+    drained = -1;
+    forever begin
+      if (drained < 0 && sb_idle_before(behind_from)) drained = cycle;
+      due = (drained < 0 ? drain_bound(behind_from) : drained) + QUIET_MARGIN + 170 * (transfers + 12) + 1500 - lead;
+      if (settled && drained >= 0 && due < drained + QUIET_MARGIN) due = drained + QUIET_MARGIN;
+      if (cycle >= due && (!settled || drained >= 0)) break;
+      wait_core(due > cycle ? int'(due - cycle) : 1);
+    end
+    start_programs();
+    behind_begun = 1;
+  endtask
+
+  task automatic open_behind();
+    while (!behind_begun) @(posedge core_clk);
+    for (int s = 0; s < 6; s++)
+      if (q_size(Q_FFT + s) > 0 && sym_ready[q_front(Q_FFT + s)] <= cycle)
+        fail($sformatf("bench: a return of stream %0d waited %0d cycles for the phase before", s,
+                       cycle - sym_ready[q_front(Q_FFT + s)] + 1));
+    for (int l = 0; l < 2; l++)
+      if (overflows[l] != behind_overflows[l])
+        fail($sformatf("bench: a ramp record of lane %0d overflowed while two phases overlapped", l));
+    gated_from = NO_HOLD;
   endtask
 
   // ------------------------------------------------------------------
@@ -756,9 +912,9 @@ module rxw_tb;
   task automatic test_workload();
     feed_setup(FEED_STRICT, 0, 0);
     return_setup(20, 0, 0);
-    load_weights(TABLE_COSINE, -1);
     load_coef(COEF_SPREAD);
     csr_wr(ADDR_SLOT_LEN, 2);
+    post_weights(TABLE_COSINE, -1);
     prog_clear();
     for (int s = 0; s < 6; s++) begin
       for (int i = 0; i < 5; i++) begin
@@ -767,6 +923,7 @@ module rxw_tb;
       end
     end
     measuring = 1;
+    wait_weights(issue_lead());
     run_programs();
     wait_quiet();
     measuring = 0;
@@ -859,12 +1016,12 @@ module rxw_tb;
 
     feed_setup(FEED_RANDOM, 0, 0);
     return_setup(20, 0, 0);
-    load_weights(TABLE_COSINE, 0);
-    load_weights(TABLE_HOT, 1);
     load_coef(COEF_SPREAD);
     csr_wr(ADDR_NPRB, 24);
     csr_wr(ADDR_SLOT_LEN, 1);
     for (int i = 0; i < 4; i++) csr_wr(ADDR_THRESH + 12'(i), i + 1);
+    post_weights(TABLE_COSINE, 0);
+    post_weights(TABLE_HOT, 1);
 
     prog_clear();
     for (int i = 0; i < 6; i++) begin
@@ -885,6 +1042,7 @@ module rxw_tb;
       r3_writer(2);
       r3_writer(5);
     join_none
+    wait_weights(issue_lead());
     run_programs();
     wait_quiet();
     r3_stop = 1;
@@ -903,8 +1061,8 @@ module rxw_tb;
   task automatic test_compensator();
     feed_setup(FEED_STRICT, 0, 0);
     return_setup(20, 0, 0);
-    load_weights(TABLE_RANDOM, -1);
     load_coef(COEF_SPREAD);
+    post_weights(TABLE_RANDOM, -1);
 
     // per-ramp taps and band edges; returns held back and released with
     // staggered starts, so each stream's symbols follow back to back
@@ -915,11 +1073,10 @@ module rxw_tb;
         prog_delay[s][i] = (i == 0 ? 13152 : 0) + 37 * (s % 3);
       end
     end
+    wait_weights(issue_lead());
     run_programs();
-    wait_quiet();
 
     // short symbols whose returns start and end at scattered times
-    csr_wr(ADDR_NPRB, 24);
     prog_clear();
     for (int s = 0; s < 6; s++) begin
       for (int i = 0; i < 3; i++) begin
@@ -927,8 +1084,11 @@ module rxw_tb;
         prog_delay[s][i] = (2 - i) * 13152 + rand_range(0, 700);
       end
     end
-    run_programs();
-    wait_quiet();
+    start_behind(1);
+    wait_quiet(QUIET_MARGIN, behind_from);
+    csr_wr(ADDR_NPRB, 24);
+    open_behind();
+    finish_programs();
 
     // a stream's first symbol starts while another's tail waits, with
     // mixed ramps and then with equal ramps, whose window ends and so
@@ -944,14 +1104,15 @@ module rxw_tb;
         prog_add(3 * l + 2, variant ? 3 : 4, 0, FR_EDGES);
         prog_delay[3 * l + 2][0] = 13152;
       end
-      run_programs();
-      wait_quiet();
+      start_behind(0);
+      wait_quiet(QUIET_MARGIN, behind_from);
+      open_behind();
+      finish_programs();
     end
 
-    // saturating taps, short symbols, random gaps and ignored tags
-    load_coef(COEF_EXTREME);
-    csr_wr(ADDR_NPRB, 5);
-    return_setup(60, 30, 30);
+    // Saturating taps, short symbols, random gaps and ignored tags. The
+    // new FFT latency holds from the first issue of the new symbols, the
+    // idle and tag-3 returns once the returns before have drained.
     prog_clear();
     for (int s = 0; s < 6; s++) begin
       for (int i = 0; i < 2; i++) begin
@@ -959,36 +1120,49 @@ module rxw_tb;
         prog_delay[s][i] = 97 * s;
       end
     end
-    run_programs();
-    wait_quiet();
+    return_setup(60, 0, 0);
+    start_behind(26);
+    wait_quiet(QUIET_MARGIN, behind_from);
+    load_coef(COEF_EXTREME);
+    csr_wr(ADDR_NPRB, 5);
+    return_setup(60, 30, 30);
+    open_behind();
+    finish_programs();
 
     // random taps on every ramp code, long and short symbols
-    load_coef(COEF_RANDOM);
-    csr_wr(ADDR_NPRB, 24);
-    return_setup(20, 0, 0);
     prog_clear();
     for (int s = 0; s < 6; s++) begin
       for (int i = 0; i < 2; i++) prog_add(s, (s + 2 * i) % 5, i, i ? FR_HALF : FR_SMALL);
     end
-    run_programs();
-    wait_quiet();
+    return_setup(20, 30, 30);
+    start_behind(26);
+    wait_quiet(QUIET_MARGIN, behind_from);
+    load_coef(COEF_RANDOM);
+    csr_wr(ADDR_NPRB, 24);
+    return_setup(20, 0, 0);
+    open_behind();
+    finish_programs();
 
     // unit taps at full scale, one subcarrier block and a full band
-    load_coef(COEF_IDENTITY);
-    csr_wr(ADDR_NPRB, 1);
-    return_setup(20, 0, 0);
     prog_clear();
     for (int s = 0; s < 6; s++) begin
       prog_add(s, s % 2 ? 0 : -1, 0, FR_FULL, 0);
       prog_add(s, s % 2 ? 0 : -1, 0, FR_FULL, 0);
       prog_delay[s][0] = 13152;
     end
-    run_programs();
-    wait_quiet();
-    csr_wr(ADDR_NPRB, 264);
+    start_behind(26);
+    wait_quiet(QUIET_MARGIN, behind_from);
+    load_coef(COEF_IDENTITY);
+    csr_wr(ADDR_NPRB, 1);
+    open_behind();
+    finish_programs();
     prog_clear();
     for (int s = 0; s < 6; s++) prog_add(s, 0, 0, FR_FULL);
-    run_programs();
+    start_behind(1);
+    wait_quiet(QUIET_MARGIN, behind_from);
+    csr_wr(ADDR_NPRB, 264);
+    open_behind();
+    finish_programs();
     wait_quiet();
     check_status();
   endtask
@@ -1016,10 +1190,10 @@ module rxw_tb;
     int id;
     feed_setup(FEED_STRICT, 0, 0);
     return_setup(20, 0, 0);
-    load_weights(TABLE_COSINE, -1);
 
     // decisions, their reach and slot alignment
     detector_setup(24, 2, 32'h20, 1, 2, 3, 4);
+    post_weights(TABLE_COSINE, -1);
     prog_clear();
     prog_add(0, -1, 1, FR_INTERFERER, 0);
     prog_add(0, -1, 0, FR_INTERFERER, 0);
@@ -1040,50 +1214,52 @@ module rxw_tb;
       prog_add(4, 2, i % 3 == 0, FR_TONE);
       prog_add(5, -1, i == 1, FR_HALF, i < 4 ? 0 : -1);
     end
+    wait_weights(issue_lead());
     run_programs();
-    wait_quiet();
-    check_status();
-    for (int s = 0; s < 6; s++) check_detect(s, 0, 23);
 
     // a core reset in mid-slot leaves the stream unaligned
-    detector_setup(24, 3, 32'h20, 1, 2, 3, 4);
     prog_clear();
     prog_add(0, -1, 1, FR_INTERFERER, 0);
     prog_add(0, -1, 0, FR_INTERFERER, 0);
     prog_add(3, -1, 1, FR_INTERFERER, -1);
     prog_add(3, -1, 0, FR_INTERFERER, -1);
-    run_programs();
+    start_behind(8 + 6 * 24 + 7, 1);
+    wait_quiet(QUIET_MARGIN, behind_from);
+    check_status();
+    for (int s = 0; s < 6; s++) check_detect(s, 0, 23);
+    detector_setup(24, 3, 32'h20, 1, 2, 3, 4);
+    open_behind();
+    finish_programs();
     id = prog_ids[0][1];
     while (!(sym_state[id] == ST_ISSUING && cycle > sym_start[id] + 6000)) @(posedge core_clk);
     core_reset(120.0);
     return_setup(20, 0, 0);
-    wait_quiet();
-    check_map();
-    check_detect(0, 0, 23);
-    detector_setup(24, 3, 32'h20, 1, 2, 3, 4);
     prog_clear();
     prog_add(0, -1, 0, FR_INTERFERER, 0);
     prog_add(0, -1, 0, FR_SMALL, 0);
     prog_add(3, -1, 0, FR_INTERFERER, 0);
-    run_programs();
-    wait_quiet();
-    check_status();
+    start_behind(96 + 24 + 7);
+    wait_quiet(QUIET_MARGIN, behind_from);
+    check_map();
     check_detect(0, 0, 23);
+    detector_setup(24, 3, 32'h20, 1, 2, 3, 4);
+    open_behind();
+    finish_programs();
     prog_clear();
     prog_add(0, -1, 1, FR_INTERFERER, 0);
     prog_add(0, -1, 0, FR_INTERFERER, 0);
     prog_add(0, -1, 0, FR_SMALL, 0);
     prog_add(3, -1, 0, FR_INTERFERER, 0);
     prog_add(3, -1, 1, FR_INTERFERER, 0);
-    run_programs();
-    wait_quiet();
+    start_behind(8 + 24);
+    wait_quiet(QUIET_MARGIN, behind_from);
     check_status();
     check_detect(0, 0, 23);
-    check_detect(3, 0, 23);
+    open_behind();
+    finish_programs();
 
     // one PRB and a decision per symbol; four returns of every stream
     // are held back and come back to back, with detector reads in between
-    detector_setup(1, 1, 32'h0f, 1, 2, 3, 4);
     prog_clear();
     for (int s = 0; s < 6; s++) begin
       for (int i = 0; i < 4; i++) begin
@@ -1091,20 +1267,21 @@ module rxw_tb;
         prog_delay[s][i] = (3 - i) * 13152 + 5 * s;
       end
     end
+    start_behind(2 * (8 + 2 * 24 + 7));
     mem_stop = 0;
     fork
       memory_traffic();
     join_none
-    run_programs();
-    wait_quiet();
-    mem_stop = 1;
-    wait_core(400);
+    wait_quiet(QUIET_MARGIN, behind_from);
     check_status();
-    for (int s = 0; s < 6; s++) check_detect(s, 0, 0);
+    check_detect(0, 0, 23);
+    check_detect(3, 0, 23);
+    detector_setup(1, 1, 32'h0f, 1, 2, 3, 4);
+    open_behind();
+    finish_programs();
 
-    // decision sweeps over the whole band while the stream's next symbol
-    // already returns
-    detector_setup(264, 1, 32'h20, 1, 2, 3, 4);
+    // Decision sweeps over the whole band while the stream's next symbol
+    // already returns. The memory traffic goes on through both phases.
     prog_clear();
     for (int s = 0; s < 6; s++) begin
       for (int i = 0; i < 3; i++) begin
@@ -1112,25 +1289,30 @@ module rxw_tb;
         prog_delay[s][i] = (2 - i) * 13152 + 200 * (s % 3);
       end
     end
-    mem_stop = 0;
-    fork
-      memory_traffic();
-    join_none
-    run_programs();
-    wait_quiet();
+    start_behind(2 * (14 + 7));
+    wait_quiet(QUIET_MARGIN, behind_from);
+    check_status();
+    for (int s = 0; s < 6; s++) check_detect(s, 0, 0);
+    detector_setup(264, 1, 32'h20, 1, 2, 3, 4);
+    open_behind();
+    finish_programs();
+
+    // The longest slot at full scale and the start of the next, with the
+    // longest ramp on lane 1. One symbol of the next slot is enough to
+    // show that its accumulation starts afresh.
+    prog_clear();
+    for (int s = 0; s < 6; s++)
+      for (int i = 0; i < 33; i++)
+        prog_add(s, s < 3 ? -1 : 4, i == 0, s < 3 ? FR_INTERFERER : FR_FULL);
+    start_behind(3 + 38 + 7);
+    wait_quiet(QUIET_MARGIN, behind_from);
     mem_stop = 1;
     wait_core(400);
     check_status();
     for (int s = 0; s < 6; s++) check_detect(s, 0, 4);
-
-    // the longest slot at full scale and the start of the next, with the
-    // longest ramp on lane 1
     detector_setup(264, 32, 32'h0f, 4, 16, 48, 96);
-    prog_clear();
-    for (int s = 0; s < 6; s++)
-      for (int i = 0; i < 40; i++)
-        prog_add(s, s < 3 ? -1 : 4, i == 0, s < 3 ? FR_INTERFERER : FR_FULL);
-    run_programs();
+    open_behind();
+    finish_programs();
     wait_quiet();
     check_status();
     for (int s = 0; s < 6; s++) begin
@@ -1162,14 +1344,32 @@ module rxw_tb;
 
   // Runs the programs with the FFT model holding every return until the
   // last symbol is ready, then starts the return scripts of both lanes.
-  task automatic run_held(input string script0, input string script1);
-    return_wait = 1;
-    run_programs();
-    for (int s = 0; s < 6; s++) if (prog_n[s] > 0) wait_issued(prog_ids[s][prog_n[s] - 1]);
+  int held_ids [6][NPROG];
+  int held_n   [6];
+
+  task automatic start_held();
+    hold_new = 1;
+    start_programs();
+  endtask
+
+  // notes the symbols of the held programs once the front end has sent them all
+  task automatic held_sent();
+    finish_programs();
+    for (int s = 0; s < 6; s++) begin
+      held_n[s] = prog_n[s];
+      for (int i = 0; i < prog_n[s]; i++) held_ids[s][i] = prog_ids[s][i];
+    end
+    while (fe_busy() || issue_waiting()) @(posedge core_clk);
+  endtask
+
+  // frees the returns of the held symbols of the streams in `streams`
+  task automatic release_held(input string script0, input string script1, input logic [5:0] streams = 6'h3F);
+    for (int s = 0; s < 6; s++) if (streams[s] && held_n[s] > 0) wait_issued(held_ids[s][held_n[s] - 1]);
     wait_core(fft_latency[0] + fft_latency[1] + 8);
     script_start(0, script0);
     script_start(1, script1);
-    return_wait = 0;
+    for (int s = 0; s < 6; s++)
+      if (streams[s]) for (int i = 0; i < held_n[s]; i++) sym_held[held_ids[s][i]] = 0;
   endtask
 
   task automatic wait_program_issued(input int i);
@@ -1203,6 +1403,206 @@ module rxw_tb;
     $display("%s: stream %0d made %0d decisions in %0d slots", label, s, 8'(status[23:16] - earlier[23:16]), slots);
   endtask
 
+  // ------------------------------------------------------------------
+  // Phases of the detector_corners run
+  // ------------------------------------------------------------------
+  // Each phase's programs start once the phase before has sent its last
+  // symbols, with their own returns held for scripts of their own. The
+  // three NPRB falls use two streams each and send their symbols together.
+  // A phase's registers are written, and its status read, once the phase
+  // before has been checked. Writes and reads that a phase places in time
+  // take the register port ahead of the next phase's ramp writes. The
+  // phase that writes SLOT_LEN in mid-slot returns without scripts, and
+  // starts once the phase before has begun its own.
+
+  localparam int CORNER_PHASES = 15;
+  localparam int CORNER_BURST  = 0;
+  localparam int CORNER_FALL   = 1;
+  localparam int CORNER_TRIAL  = 2;
+  localparam int CORNER_SHARED = 3;
+  localparam int CORNER_PACED  = 4;
+  localparam int CORNER_SLOTS  = 5;
+
+  int corner_low    [CORNER_PHASES];
+  int corner_first  [CORNER_PHASES][6];
+  int corner_second [CORNER_PHASES][6];
+  int corner_tags   [CORNER_PHASES][2];
+  int corner_begun;
+
+  function automatic int corner_kind(input int k);
+    if (k < 2)  return CORNER_BURST;
+    if (k < 5)  return CORNER_FALL;
+    if (k < 8)  return CORNER_TRIAL;
+    if (k < 12) return CORNER_SHARED;
+    if (k < 14) return CORNER_PACED;
+    return CORNER_SLOTS;
+  endfunction
+
+  task automatic corner_begin(input int k);
+    int s;
+    prog_clear();
+    case (corner_kind(k))
+      CORNER_BURST:
+        for (s = 0; s < 6; s++)
+          for (int i = 0; i < 4; i++) prog_add(s, (s + i + k) % 5, i == 0, k ? FR_INTERFERER : FR_HALF);
+      CORNER_FALL:
+        for (int i = 0; i < 3; i++) begin
+          prog_add(0, 2 + i, i == 0, FR_INTERFERER);
+          prog_add(3, 3 - i, i == 0, i == 1 ? FR_FULL : FR_INTERFERER);
+          prog_add(1, 1 + i, i == 0, FR_INTERFERER);
+          prog_add(4, 1 + i, i == 0, FR_INTERFERER);
+          prog_add(2, 1 + i, i == 0, i == 2 ? FR_FULL : FR_INTERFERER);
+          prog_add(5, 1 + i, i == 0, i == 2 ? FR_FULL : FR_INTERFERER);
+        end
+      CORNER_TRIAL:
+        for (s = 0; s < 6; s++) begin
+          prog_add(s, 1 + s % 4, 1, FR_INTERFERER);
+          prog_add(s, 4 - s % 4, 0, s % 2 ? FR_FULL : FR_INTERFERER);
+          if (corner_second[k][s] > 0) prog_add(s, s % 5, 0, s % 2 ? FR_INTERFERER : FR_FULL);
+        end
+      CORNER_SHARED: begin
+        for (s = 0; s < 6; s++) prog_add(s, 1 + s % 4, 1, FR_INTERFERER);
+        for (int l = 0; l < 2; l++) begin
+          prog_add(3 * l + corner_tags[k][l], 2, 0, FR_INTERFERER);
+          if (corner_second[k][l] > 0) prog_add(3 * l + corner_tags[k][l], 3, 0, FR_FULL);
+        end
+      end
+      CORNER_PACED:
+        for (s = 0; s < 6; s++) begin
+          prog_add(s, 1 + s % 4, 1, FR_INTERFERER);
+          if (s % 3 == 0) prog_add(s, 2, 0, FR_INTERFERER);
+          else for (int i = 0; i < 2; i++) prog_add(s, 3, 0, FR_FULL);
+        end
+      default:
+        for (s = 0; s < 6; s++)
+          for (int i = 0; i < 12; i++) prog_add(s, 3, i == 0, i % 3 == 1 ? FR_HALF : FR_CORNER);
+    endcase
+    if (corner_kind(k) == CORNER_SLOTS) begin
+      hold_new = 0;
+      start_programs();
+      behind_begun = 1;
+    end else begin
+      if (k == 0) wait_weights(issue_lead());
+      start_held();
+    end
+    corner_begun = corner_kind(k) == CORNER_FALL ? 5 : k + 1;
+  endtask
+
+  // Starts the next phase's programs behind this one. A held phase starts
+  // 1500 cycles after this one has sent its last symbols, which leaves
+  // room in the ramp records for this phase's returns. The run checks at
+  // its end that no record overflowed.
+  task automatic corner_next(input int k);
+    if (corner_kind(k + 1) == CORNER_SLOTS) gate_next();
+    fork
+      automatic int next = k + 1;
+      begin
+        if (corner_kind(next) != CORNER_SLOTS) wait_core(1500);
+        corner_begin(next);
+      end
+    join_none
+  endtask
+
+  // This phase's symbols are sent, and the next held phase starts behind
+  // them. The falls after the first have sent theirs with it, and the
+  // phase after the falls waits for the last fall's scripts, whose
+  // records would otherwise fill.
+  task automatic corner_sent(input int k);
+    held_sent();
+    if (k == 0 || k == 1 || (k >= 5 && k < 13)) corner_next(k);
+  endtask
+
+  task automatic corner_scripted(input int k);
+    if (k == 4 || k == 13) corner_next(k);
+  endtask
+
+  task automatic corner_quiet(input int k);
+    wait_quiet(QUIET_MARGIN, gated_from);
+  endtask
+
+  // One PRB and a decision per symbol, all streams of both lanes back to
+  // back in the worst orders found, detector reads beside them. The memory
+  // traffic goes on through both bursts.
+  task automatic burst_end(input int k);
+    if (k == 0) begin
+      detector_setup(1, 1, 32'h0f, 1, 2, 3, 4);
+      mem_stop = 0;
+      fork
+        memory_traffic();
+      join_none
+    end
+    corner_sent(k);
+    release_held(k ? PORT_ORDER_2 : PORT_ORDER_0, k ? PORT_ORDER_3 : PORT_ORDER_1);
+    corner_quiet(k);
+    if (k == 1) begin
+      mem_stop = 1;
+      wait_core(400);
+    end
+    check_status();
+    for (int s = 0; s < 6; s++) check_detect(s, 0, 0);
+  endtask
+
+  task automatic fall_end(input int k);
+    string script;
+    detector_setup(264, 1, 32'h20, 1, 2, 3, 4);
+    case (k)
+
+      // NPRB falls from 264 to 1 between slots. The next two slots end 12
+      // and 272 cycles after the full band, inside its window, while its
+      // sweep still reads and just after.
+      2: begin
+        script = {script_run("a", 12 * 264 + 12), script_run(".", 248), script_run("a", 12)};
+        corner_sent(k);
+        release_held(script, script, 6'b001001);
+        wait_core(40);
+        csr_wr(ADDR_NPRB, 1, RANK_TIMED);
+        corner_quiet(k);
+        check_status();
+        check_detect(0, 0, 263, 37);
+        check_detect(3, 0, 263, 37);
+        check_detect(0, 259, 263);
+        check_detect(3, 1, 4);
+      end
+
+      // NPRB falls to 12, and the slot after the short one writes its PRBs
+      // as the full-band sweep ends (lane 1 six cycles later). None of its
+      // PRBs may be lost.
+      3: begin
+        corner_sent(k);
+        release_held(script_run("b", 12 * 264 + 2 * 144),
+                     {script_run("b", 12 * 264), script_run(".", 6), script_run("b", 2 * 144)}, 6'b010010);
+        wait_core(40);
+        csr_wr(ADDR_NPRB, 12, RANK_TIMED);
+        corner_quiet(k);
+        csr_check(ADDR_RAMP_STAT + 1);
+        csr_check(ADDR_RAMP_STAT + 4);
+        check_detect(1, 0, 11);
+        check_detect(4, 0, 11);
+      end
+
+      // NPRB falls to 4. The slot after the short one writes its first PRBs
+      // into the short slot's words, then pauses in mid-symbol while the
+      // status is read. The short slot shows either no decision or its own.
+      default: begin
+        script = {script_run("c", 12 * 264 + 48), script_run(".", 190), script_run("c", 36), script_run(".", 3000),
+                  script_run("c", 12)};
+        corner_sent(k);
+        release_held(script, script, 6'b100100);
+        corner_scripted(k);
+        wait_core(40);
+        csr_wr(ADDR_NPRB, 4, RANK_TIMED);
+        wait_core(12 * 264 + 48 + 190 + 36 + DECISION_BOUND);
+        csr_check(ADDR_RAMP_STAT + 2, RANK_TIMED);
+        csr_check(ADDR_RAMP_STAT + 5, RANK_TIMED);
+        corner_quiet(k);
+        csr_check(ADDR_RAMP_STAT + 2);
+        csr_check(ADDR_RAMP_STAT + 5);
+        check_detect(2, 0, 3);
+        check_detect(5, 0, 3);
+      end
+    endcase
+  endtask
+
   // Each stream returns a full-band slot and then, with NPRB lowered to
   // low, one or two short slots whose last subcarriers leave first[s]
   // and second[s] cycles after the full band's (no second slot where
@@ -1210,21 +1610,20 @@ module rxw_tb;
   // the lane slows the full-band one. The log shows which slots decided.
   localparam int TRIAL_CYCLES = 12 * 264 + 1600;
 
-  task automatic nprb_fall_trials(input int low, input int first [6], input int second [6]);
+  task automatic nprb_fall_end(input int k);
     string       script [2];
     string       tag;
     string       label;
     longint      origin;
-    int          s, last;
+    int          s, last, low;
+    int          first [6];
+    int          second [6];
     logic [31:0] earlier [6];
 
+    low = corner_low[k];
+    first = corner_first[k];
+    second = corner_second[k];
     detector_setup(264, 1, 32'h20, 1, 2, 3, 4);
-    prog_clear();
-    for (s = 0; s < 6; s++) begin
-      prog_add(s, 1 + s % 4, 1, FR_INTERFERER);
-      prog_add(s, 4 - s % 4, 0, s % 2 ? FR_FULL : FR_INTERFERER);
-      if (second[s] > 0) prog_add(s, s % 5, 0, s % 2 ? FR_INTERFERER : FR_FULL);
-    end
     for (int l = 0; l < 2; l++) begin
       script[l] = "";
       for (int t = 0; t < 3; t++) begin
@@ -1243,15 +1642,16 @@ module rxw_tb;
     end
 
     // NPRB falls during each full-band return and comes back after the short slots
-    run_held(script[0], script[1]);
+    corner_sent(k);
+    release_held(script[0], script[1]);
     origin = cycle;
     for (int t = 0; t < 3; t++) begin
       while (cycle < origin + t * TRIAL_CYCLES + 40) @(posedge core_clk);
-      csr_wr(ADDR_NPRB, low);
+      csr_wr(ADDR_NPRB, low, RANK_TIMED);
       while (cycle < origin + t * TRIAL_CYCLES + 12 * 264 + 1100) @(posedge core_clk);
-      csr_wr(ADDR_NPRB, 264);
+      csr_wr(ADDR_NPRB, 264, RANK_TIMED);
     end
-    wait_quiet();
+    corner_quiet(k);
 
     for (s = 0; s < 6; s++) begin
       check_gap(s, 1, first[s]);
@@ -1270,36 +1670,38 @@ module rxw_tb;
   // first[l] and second[l] cycles after its own full band. The full
   // bands' tails leave in the idle cycles after the interleaved returns,
   // lowest tag first, so a higher tag's full band ends later.
-  task automatic shared_sweep_trial(input int tags [2], input int first [2], input int second [2]);
+  task automatic shared_sweep_end(input int k);
     string       script [2];
     string       tag;
     string       label;
     int          s, lead;
+    int          tags [2];
+    int          first [2];
+    int          second [2];
     logic [31:0] earlier [6];
 
-    detector_setup(264, 1, 32'h20, 1, 2, 3, 4);
-    prog_clear();
-    for (s = 0; s < 6; s++) prog_add(s, 1 + s % 4, 1, FR_INTERFERER);
     for (int l = 0; l < 2; l++) begin
-      s = 3 * l + tags[l];
+      tags[l] = corner_tags[k][l];
+      first[l] = corner_first[k][l];
+      second[l] = corner_second[k][l];
+    end
+    detector_setup(264, 1, 32'h20, 1, 2, 3, 4);
+    for (int l = 0; l < 2; l++) begin
       tag = tags[l] == 0 ? "a" : tags[l] == 1 ? "b" : "c";
       lead = 2 * tags[l];
-      prog_add(s, 2, 0, FR_INTERFERER);
       script[l] = {script_run("abc", 12 * 264), script_run(".", first[l] - 12 + lead), script_run(tag, 12)};
-      if (second[l] > 0) begin
-        prog_add(s, 3, 0, FR_FULL);
-        script[l] = {script[l], script_run(".", second[l] - first[l] - 12), script_run(tag, 12)};
-      end
+      if (second[l] > 0) script[l] = {script[l], script_run(".", second[l] - first[l] - 12), script_run(tag, 12)};
     end
     for (s = 0; s < 6; s++) begin
       csr_rd(ADDR_RAMP_STAT + 12'(s), earlier[s]);
       slot_ends_n[s] = 0;
     end
 
-    run_held(script[0], script[1]);
+    corner_sent(k);
+    release_held(script[0], script[1]);
     wait_core(40);
-    csr_wr(ADDR_NPRB, 1);
-    wait_quiet();
+    csr_wr(ADDR_NPRB, 1, RANK_TIMED);
+    corner_quiet(k);
     check_status();
 
     for (int l = 0; l < 2; l++) begin
@@ -1314,24 +1716,20 @@ module rxw_tb;
     end
   endtask
 
-  // Three full-band sweeps share each lane as in shared_sweep_trial, and
+  // Three full-band sweeps share each lane as in shared_sweep_end, and
   // NPRB falls to 12. The second and third tags then return 48 PRBs in
   // turn, one every 13 cycles, and the first tag's 12-PRB slot follows at
   // the same pace. Each accumulation write takes the memory port in a cycle
   // in which a sweep would have read, and the 13-cycle period keeps that
   // phase, so every write delays the sweeps by a cycle. The first tag's
   // slot of lane l ends gaps[l] cycles after its full band.
-  task automatic paced_trial(input int gaps [2]);
+  task automatic paced_end(input int k);
     string       script [2];
+    int          gaps [2];
     logic [31:0] earlier [6];
 
+    for (int l = 0; l < 2; l++) gaps[l] = corner_first[k][l];
     detector_setup(264, 1, 32'h20, 1, 2, 3, 4);
-    prog_clear();
-    for (int s = 0; s < 6; s++) begin
-      prog_add(s, 1 + s % 4, 1, FR_INTERFERER);
-      if (s % 3 == 0) prog_add(s, 2, 0, FR_INTERFERER);
-      else for (int i = 0; i < 2; i++) prog_add(s, 3, 0, FR_FULL);
-    end
 
     // idle lead-in that places the first tag's slot end
     for (int l = 0; l < 2; l++) begin
@@ -1344,10 +1742,12 @@ module rxw_tb;
       slot_ends_n[s] = 0;
     end
 
-    run_held(script[0], script[1]);
+    corner_sent(k);
+    release_held(script[0], script[1]);
     wait_core(40);
-    csr_wr(ADDR_NPRB, 12);
-    wait_quiet();
+    csr_wr(ADDR_NPRB, 12, RANK_TIMED);
+    corner_scripted(k);
+    corner_quiet(k);
     check_status();
     for (int l = 0; l < 2; l++) begin
       check_gap(3 * l, 1, gaps[l]);
@@ -1357,139 +1757,13 @@ module rxw_tb;
     end
   endtask
 
-  task automatic test_detector_corners();
-    string script;
-    int    first [6];
-    int    second [6];
-    feed_setup(FEED_STRICT, 0, 0);
-    return_setup(20, 0, 0);
-    load_weights(TABLE_COSINE, -1);
-
-    // one PRB and a decision per symbol, all streams of both lanes back to
-    // back in the worst orders found, detector reads beside them
-    detector_setup(1, 1, 32'h0f, 1, 2, 3, 4);
-    for (int burst = 0; burst < 2; burst++) begin
-      prog_clear();
-      for (int s = 0; s < 6; s++)
-        for (int i = 0; i < 4; i++) prog_add(s, (s + i + burst) % 5, i == 0, burst ? FR_INTERFERER : FR_HALF);
-      mem_stop = 0;
-      fork
-        memory_traffic();
-      join_none
-      run_held(burst ? PORT_ORDER_2 : PORT_ORDER_0, burst ? PORT_ORDER_3 : PORT_ORDER_1);
-      wait_quiet();
-      mem_stop = 1;
-      wait_core(400);
-      check_status();
-      for (int s = 0; s < 6; s++) check_detect(s, 0, 0);
-    end
-
-    // NPRB falls from 264 to 1 between slots. The next two slots end 12
-    // and 272 cycles after the full band, inside its window, while its
-    // sweep still reads and just after.
-    detector_setup(264, 1, 32'h20, 1, 2, 3, 4);
-    prog_clear();
-    for (int i = 0; i < 3; i++) begin
-      prog_add(0, 2 + i, i == 0, FR_INTERFERER);
-      prog_add(3, 3 - i, i == 0, i == 1 ? FR_FULL : FR_INTERFERER);
-    end
-    script = {script_run("a", 12 * 264 + 12), script_run(".", 248), script_run("a", 12)};
-    run_held(script, script);
-    wait_core(40);
-    csr_wr(ADDR_NPRB, 1);
-    wait_quiet();
-    check_status();
-    check_detect(0, 0, 263, 37);
-    check_detect(3, 0, 263, 37);
-    check_detect(0, 259, 263);
-    check_detect(3, 1, 4);
-
-    // NPRB falls to 12, and the slot after the short one writes its PRBs
-    // as the full-band sweep ends (lane 1 six cycles later). None of its
-    // PRBs may be lost.
-    detector_setup(264, 1, 32'h20, 1, 2, 3, 4);
-    prog_clear();
-    for (int i = 0; i < 3; i++) begin
-      prog_add(1, 1 + i, i == 0, FR_INTERFERER);
-      prog_add(4, 1 + i, i == 0, FR_INTERFERER);
-    end
-    run_held(script_run("b", 12 * 264 + 2 * 144),
-             {script_run("b", 12 * 264), script_run(".", 6), script_run("b", 2 * 144)});
-    wait_core(40);
-    csr_wr(ADDR_NPRB, 12);
-    wait_quiet();
-    csr_check(ADDR_RAMP_STAT + 1);
-    csr_check(ADDR_RAMP_STAT + 4);
-    check_detect(1, 0, 11);
-    check_detect(4, 0, 11);
-
-    // NPRB falls to 4. The slot after the short one writes its first PRBs
-    // into the short slot's words, then pauses in mid-symbol while the
-    // status is read. The short slot shows either no decision or its own.
-    detector_setup(264, 1, 32'h20, 1, 2, 3, 4);
-    prog_clear();
-    for (int i = 0; i < 3; i++) begin
-      prog_add(2, 1 + i, i == 0, i == 2 ? FR_FULL : FR_INTERFERER);
-      prog_add(5, 1 + i, i == 0, i == 2 ? FR_FULL : FR_INTERFERER);
-    end
-    script = {script_run("c", 12 * 264 + 48), script_run(".", 190), script_run("c", 36), script_run(".", 3000),
-              script_run("c", 12)};
-    run_held(script, script);
-    wait_core(40);
-    csr_wr(ADDR_NPRB, 4);
-    wait_core(12 * 264 + 48 + 190 + 36 + DECISION_BOUND);
-    csr_check(ADDR_RAMP_STAT + 2);
-    csr_check(ADDR_RAMP_STAT + 5);
-    wait_quiet();
-    csr_check(ADDR_RAMP_STAT + 2);
-    csr_check(ADDR_RAMP_STAT + 5);
-    check_detect(2, 0, 3);
-    check_detect(5, 0, 3);
-
-    // NPRB falls from 264 to 1 and to 12, with the short slot at its
-    // shortest, either side of the full-band sweep's end (262 and 263
-    // cycles) and either side of the 964-cycle window, at whose end it
-    // must decide.
-    first = '{12, 262, 263, 600, 963, 964};
-    second = '{0, 0, 0, 0, 0, 0};
-    nprb_fall_trials(1, first, second);
-    first = '{144, 262, 263, 600, 963, 964};
-    nprb_fall_trials(12, first, second);
-
-    // Two 4-PRB slots after the fall. While the first makes no decision,
-    // the window still counts from the full band, so the second may make
-    // none up to 963 cycles after it and must decide at 964. Once the
-    // first has decided, the second keeps NPRB and must decide.
-    first = '{48, 48, 48, 200, 262, 300};
-    second = '{96, 963, 964, 600, 964, 348};
-    nprb_fall_trials(4, first, second);
-
-    // Three full-band sweeps share each lane and take about three times
-    // as long, so the first tag's short slot makes no decision up to
-    // about 790 cycles after its full band. It may make none up to 963
-    // cycles and must decide at 964. A second short slot that follows a
-    // skipped one counts from the full band as well.
-    shared_sweep_trial('{0, 2}, '{294, 963}, '{0, 0});
-    shared_sweep_trial('{0, 1}, '{788, 964}, '{0, 0});
-    shared_sweep_trial('{0, 2}, '{964, 964}, '{0, 0});
-    shared_sweep_trial('{0, 2}, '{400, 400}, '{790, 964});
-
-    // As above, with the other two tags completing a PRB every 13 cycles
-    // after NPRB falls to 12. Their writes delay the sweeps, so the first
-    // tag's own 12-PRB slot makes no decision up to at least 845 cycles
-    // after its full band. It may make none up to 963 and must decide at 964.
-    paced_trial('{822, 845});
-    paced_trial('{963, 964});
-
-    // SLOT_LEN is written in mid-slot: up, down while the streams return,
-    // below the count already taken and equal to it. The subcarriers with
-    // y_i = y_q = -32768 pass the unit taps into the PRB powers.
+  // SLOT_LEN is written in mid-slot: up, down while the streams return,
+  // below the count already taken and equal to it. The subcarriers with
+  // y_i = y_q = -32768 pass the unit taps into the PRB powers.
+  task automatic slots_end();
     load_coef(COEF_IDENTITY);
     detector_setup(24, 4, 32'h20, 2, 4, 6, 8);
-    prog_clear();
-    for (int s = 0; s < 6; s++)
-      for (int i = 0; i < 12; i++) prog_add(s, 3, i == 0, i % 3 == 1 ? FR_HALF : FR_CORNER);
-    start_programs();
+    open_behind();
     wait_returned(1);
     csr_wr(ADDR_SLOT_LEN, 6);
     wait_program_issued(3);
@@ -1508,10 +1782,78 @@ module rxw_tb;
     check_status();
     wait_returned(9);
     csr_wr(ADDR_SLOT_LEN, 1);
-    while (programs_running > 0) @(posedge core_clk);
+    finish_programs();
     wait_quiet();
     check_status();
     for (int s = 0; s < 6; s++) check_detect(s, 0, 23);
+  endtask
+
+  task automatic corner_end(input int k);
+    while (corner_begun <= k) @(posedge core_clk);
+    case (corner_kind(k))
+      CORNER_BURST:  burst_end(k);
+      CORNER_FALL:   fall_end(k);
+      CORNER_TRIAL:  nprb_fall_end(k);
+      CORNER_SHARED: shared_sweep_end(k);
+      CORNER_PACED:  paced_end(k);
+      default:       slots_end();
+    endcase
+  endtask
+
+  task automatic test_detector_corners();
+    feed_setup(FEED_STRICT, 0, 0);
+    return_setup(20, 0, 0);
+    post_weights(TABLE_COSINE, -1);
+
+    // Phases 5 and 6: NPRB falls from 264 to 1 and to 12, with the short
+    // slot at its shortest, either side of the full-band sweep's end (262
+    // and 263 cycles) and either side of the 964-cycle window, at whose end
+    // it must decide.
+    corner_low[5] = 1;
+    corner_first[5] = '{12, 262, 263, 600, 963, 964};
+    corner_second[5] = '{0, 0, 0, 0, 0, 0};
+    corner_low[6] = 12;
+    corner_first[6] = '{144, 262, 263, 600, 963, 964};
+    corner_second[6] = '{0, 0, 0, 0, 0, 0};
+
+    // Phase 7: two 4-PRB slots after the fall. While the first makes no
+    // decision, the window still counts from the full band, so the second
+    // may make none up to 963 cycles after it and must decide at 964. Once
+    // the first has decided, the second keeps NPRB and must decide.
+    corner_low[7] = 4;
+    corner_first[7] = '{48, 48, 48, 200, 262, 300};
+    corner_second[7] = '{96, 963, 964, 600, 964, 348};
+
+    // Phases 8 to 11: three full-band sweeps share each lane and take
+    // about three times as long, so the first tag's short slot makes no
+    // decision up to about 790 cycles after its full band. It may make
+    // none up to 963 cycles and must decide at 964. A second short slot
+    // that follows a skipped one counts from the full band as well.
+    corner_tags[8] = '{0, 2};
+    corner_first[8] = '{294, 963, 0, 0, 0, 0};
+    corner_second[8] = '{0, 0, 0, 0, 0, 0};
+    corner_tags[9] = '{0, 1};
+    corner_first[9] = '{788, 964, 0, 0, 0, 0};
+    corner_second[9] = '{0, 0, 0, 0, 0, 0};
+    corner_tags[10] = '{0, 2};
+    corner_first[10] = '{964, 964, 0, 0, 0, 0};
+    corner_second[10] = '{0, 0, 0, 0, 0, 0};
+    corner_tags[11] = '{0, 2};
+    corner_first[11] = '{400, 400, 0, 0, 0, 0};
+    corner_second[11] = '{790, 964, 0, 0, 0, 0};
+
+    // Phases 12 and 13: as above, with the other two tags completing a PRB
+    // every 13 cycles after NPRB falls to 12. Their writes delay the
+    // sweeps, so the first tag's own 12-PRB slot makes no decision up to at
+    // least 845 cycles after its full band. It may make none up to 963 and
+    // must decide at 964.
+    corner_first[12] = '{822, 845, 0, 0, 0, 0};
+    corner_first[13] = '{963, 964, 0, 0, 0, 0};
+
+    // phases in turn, each started behind the one before
+    corner_begun = 0;
+    corner_begin(0);
+    for (int k = 0; k < CORNER_PHASES; k++) corner_end(k);
 
     // Slots that must decide in every history of the model: eight
     // one-symbol slots of each stream, the full bands and the late slot of
@@ -1528,6 +1870,12 @@ module rxw_tb;
       fail($sformatf("bench: detector_corners made %0d slot decisions and %0d optional ones in its model, expected %0d and %0d",
                      slot_decisions, slots_optional, 6 * 8 + 8 + 2 * 7 + 8 + 28 + 13 + 6 * 4,
                      10 + 2 * 5 + 10 + 6 + 19));
+
+    // The phases overlap, but no ramp record may overflow and no return
+    // may lack one, as when each ran alone.
+    for (int l = 0; l < 2; l++)
+      if (overflows[l] != 0 || drops[l] != 0)
+        fail($sformatf("bench: lane %0d counted %0d record overflows and %0d drops", l, overflows[l], drops[l]));
   endtask
 
   // ------------------------------------------------------------------
@@ -1552,6 +1900,17 @@ module rxw_tb;
     end
   endtask
 
+  // ID fields beside the whole value: revision in bits 3:0, and the
+  // metal revision in bits 7:4, which reads 0 in this release
+  task automatic check_id_fields();
+    logic [31:0] value;
+    csr_rd(ADDR_ID, value);
+    if (value[7:4] !== 4'(METAL_REVISION))
+      fail($sformatf("ID metal revision reads %0d, must be %0d", value[7:4], METAL_REVISION));
+    if (value[3:0] !== 4'(REVISION))
+      fail($sformatf("ID revision reads %0d, must be %0d", value[3:0], REVISION));
+  endtask
+
   task automatic test_registers();
     logic [31:0] patterns [3] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5};
     logic [31:0] value;
@@ -1561,6 +1920,7 @@ module rxw_tb;
     for (int a = 0; a < 256; a++) csr_check(12'(a));
     for (int a = 256; a < 1024; a += 23) csr_check(12'(a));
     for (int a = 12'h600; a < 12'h800; a += 19) csr_check(12'(a));
+    check_id_fields();
 
     // every address of the map, plus unused ones, written with patterns
     for (int i = 0; i < 3; i++) begin
@@ -1604,10 +1964,10 @@ module rxw_tb;
     end
 
     // detector windows after traffic, with memory accesses during it
-    load_weights(TABLE_COSINE, -1);
     feed_setup(FEED_RANDOM, 5, 0);
     return_setup(20, 5, 0);
     detector_setup(24, 2, 32'h20, 1, 2, 3, 4);
+    post_weights(TABLE_COSINE, -1);
     prog_clear();
     for (int s = 0; s < 6; s++) begin
       prog_add(s, s % 5, 1, FR_INTERFERER);
@@ -1618,6 +1978,7 @@ module rxw_tb;
     fork
       memory_traffic();
     join_none
+    wait_weights(issue_lead());
     run_programs();
     wait_quiet();
     mem_stop = 1;
@@ -1633,6 +1994,7 @@ module rxw_tb;
     csr_wr(ADDR_DROPS, 32'hFFFF_FFFF);
     csr_wr(ADDR_ID, 0);
     check_map();
+    check_id_fields();
   endtask
 
   // ------------------------------------------------------------------
@@ -1652,8 +2014,7 @@ module rxw_tb;
 
   task automatic cut_trial(input int which, input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                            input int offset, input real sub_ns, input int order, input bit drop_req);
-    int ticket, slot;
-    ticket = req_posted;
+    int slot;
     slot = csr_post(OP_CUT, addr, wdata, 0);
     req_which[slot] = which;
     req_write[slot] = write;
@@ -1661,7 +2022,7 @@ module rxw_tb;
     req_sub_ns[slot] = sub_ns;
     req_order[slot] = order;
     req_drop[slot] = drop_req;
-    while (req_done <= ticket) @(req_end);
+    while (!req_over[slot]) @(req_end);
   endtask
 
   task automatic serve_cut(input int slot);
@@ -1798,10 +2159,12 @@ module rxw_tb;
       for (int offset = 1; offset <= 10; offset++) begin
         for (int sub = 0; sub < 2; sub++) begin
           for (int write = 0; write < 2; write++) begin
+            // a port reset alone keeps SLOT_LEN and THRESH_4, which then
+            // need no new write
             t = (offset + sub + write) % 4;
             csr_wr(targets[t], olds[t]);
-            csr_wr(ADDR_SLOT_LEN, 7);
-            csr_wr(ADDR_THRESH + 3, 200);
+            if (regs[ADDR_SLOT_LEN] != 7) csr_wr(ADDR_SLOT_LEN, 7);
+            if (regs[ADDR_THRESH + 3] != 200) csr_wr(ADDR_THRESH + 3, 200);
             cut_trial(which, write, targets[t], values[t], offset, sub ? 5.2 : 0.3, offset % 3, 0);
             csr_check(targets[t]);
             csr_check(ADDR_SLOT_LEN);
@@ -1823,9 +2186,10 @@ module rxw_tb;
     // the block works after minimum-length resets
     feed_setup(FEED_RANDOM, 0, 0);
     return_setup(20, 0, 0);
-    load_weights(TABLE_COSINE, -1);
+    post_weights(TABLE_COSINE, -1);
     prog_clear();
     for (int s = 0; s < 6; s++) prog_add(s, s % 5, s % 2, FR_HALF);
+    wait_weights(issue_lead());
     run_programs();
     wait_quiet();
     check_map();
@@ -1839,13 +2203,14 @@ module rxw_tb;
     logic [31:0] data;
     feed_setup(FEED_RANDOM, 0, 0);
     return_setup(20, 0, 0);
-    load_weights(TABLE_COSINE, -1);
     detector_setup(24, 2, 32'h20, 1, 2, 3, 4);
+    post_weights(TABLE_COSINE, -1);
     prog_clear();
     for (int s = 0; s < 6; s++) begin
       prog_add(s, s % 5, 1, FR_INTERFERER);
       prog_add(s, (s + 2) % 5, 0, FR_HALF);
     end
+    wait_weights(issue_lead());
     start_programs();
     wait_core(3000);
 
@@ -1899,25 +2264,27 @@ module rxw_tb;
     logic [31:0] data;
     feed_setup(FEED_RANDOM, 0, 0);
     return_setup(20, 0, 0);
-    load_weights(TABLE_COSINE, -1);
     detector_setup(24, 1, 32'h20, 1, 2, 3, 4);
+    post_weights(TABLE_COSINE, -1);
 
     // lane 1 accumulators that the reset must keep
     prog_clear();
     for (int s = 3; s < 6; s++) prog_add(s, s - 2, 1, FR_INTERFERER);
+    wait_weights(issue_lead());
     run_programs();
-    wait_quiet();
-    for (int s = 3; s < 6; s++) check_detect(s, 0, 23);
 
     // reset while lane 0 sends, issues and the FFT model returns
-    csr_wr(ADDR_NPRB, 264);
     prog_clear();
     for (int s = 0; s < 3; s++) begin
       prog_add(s, s + 1, 1, FR_HALF);
       prog_add(s, s + 2, 0, FR_HALF, -1);
       prog_add(s, s + 3, 0, FR_HALF, -1);
     end
-    start_programs();
+    start_behind(3 * 24 + 1);
+    wait_quiet(QUIET_MARGIN, behind_from);
+    for (int s = 3; s < 6; s++) check_detect(s, 0, 23);
+    csr_wr(ADDR_NPRB, 264);
+    open_behind();
     id = -1;
     while (id < 0 || !(sym_state[id] == ST_ISSUING && cycle > sym_start[id] + 1500)) begin
       @(posedge core_clk);
@@ -2003,9 +2370,12 @@ module rxw_tb;
     return_setup(20, 10, 25);
     return_junk[0] = 40;
     return_junk[1] = 25;
-    load_weights(TABLE_COSINE, -1);
     detector_setup(24, 2, 32'h20, 1, 2, 3, 4);
+    post_weights(TABLE_COSINE, -1);
     for (int s = 0; s < 6; s++) set_ramp(s, s == 1 ? 1 : 2);
+
+    // no symbol below issues ahead of a short one with ramp 2
+    wait_weights(3 * window_end(0, 2));
 
     // record overflow: five symbols inside the FFT
     for (int i = 0; i < 5; i++) begin

@@ -14,6 +14,8 @@ package rxw_tb_pkg;
   localparam int RECORD_DEPTH = 4;
   localparam int DETECT_WORDS = 66;
   localparam logic [31:0] BLOCK_ID = 32'h5258_5701;
+  localparam int REVISION       = 1;
+  localparam int METAL_REVISION = 0;
 
   localparam int FE_RANDOM = 0;
   localparam int FE_CYCLIC = 1;

@@ -19,6 +19,7 @@ package rxw_tb_sb_pkg;
   localparam int NSNAP   = 8;
   localparam longint NEVER = 64'sh4000_0000_0000_0000;
   localparam longint LONG_AGO = -64'sh4000_0000_0000_0000;
+  localparam int NO_HOLD = 32'h7FFF_FFFF;
   localparam int DECISION_BOUND = 1000;
 
   // history items, RAMP_STAT with one item for each possible decision
@@ -287,6 +288,7 @@ package rxw_tb_sb_pkg;
   localparam int ST_INJECTED  = 6;
 
   int          sym_count;
+  int          sym_serial   [NSYM];
   int          sym_lane     [NSYM];
   int          sym_tag      [NSYM];
   bit          sym_long     [NSYM];
@@ -312,10 +314,15 @@ package rxw_tb_sb_pkg;
   int          sym_samples  [NSYM];
   bit          sym_optional [NSYM];
   bit          sym_bad      [NSYM];
+  bit          sym_held     [NSYM];
+
+  // symbols allocated while hold_new is set keep their returns for a script
+  bit          hold_new;
 
   function automatic int sym_alloc(input int lane, input int tag);
     int id;
     id = sym_count % NSYM;
+    sym_serial[id] = sym_count;
     sym_count++;
     sym_lane[id] = lane;
     sym_tag[id] = tag;
@@ -342,6 +349,7 @@ package rxw_tb_sb_pkg;
     sym_samples[id] = 0;
     sym_optional[id] = 0;
     sym_bad[id] = 0;
+    sym_held[id] = hold_new;
     return id;
   endfunction
 
@@ -597,6 +605,7 @@ package rxw_tb_sb_pkg;
   int          start_hist [2][16];
   int          max_latency;
   int          issued_count [2];
+  bit          weights_pending;
   longint      samples_done [2];
   int          overflows [2];
   int          drops [2];
@@ -655,6 +664,7 @@ package rxw_tb_sb_pkg;
       if (!lax) fail($sformatf("fi_start on lane %0d stream %0d with no symbol past its window end", lane, tag));
       return;
     end
+    if (weights_pending) fail($sformatf("bench: stream %0d starts an issue before its weights are written", s));
 
     // candidates by latency and y[0]
     keep = 0;
@@ -800,7 +810,11 @@ package rxw_tb_sb_pkg;
   int     return_tag3_pct [2];
   int     return_junk [2];
   bit     return_hold;
-  bit     return_wait;
+
+  // Held symbols wait for their return scripts. Symbols from serial
+  // gated_from on wait until the phase before has drained and the
+  // registers of their own phase are written.
+  int     gated_from = NO_HOLD;
   longint fr_cycles [2];
 
   // Return script of a lane: one character per cycle, '.' for no
@@ -810,7 +824,8 @@ package rxw_tb_sb_pkg;
   int     script_pos [2];
 
   function automatic bit fft_can_start(input int s, input longint next);
-    if (q_size(Q_FFT + s) == 0 || return_hold || return_wait || starts_held()) return 0;
+    if (q_size(Q_FFT + s) == 0 || return_hold || starts_held()) return 0;
+    if (sym_held[q_front(Q_FFT + s)] || sym_serial[q_front(Q_FFT + s)] >= gated_from) return 0;
     return sym_ready[q_front(Q_FFT + s)] <= next;
   endfunction
 
@@ -919,7 +934,6 @@ package rxw_tb_sb_pkg;
 
   int          ctx_next;
   int          ctx_src    [NCTX];
-  int          ctx_entry  [NCTX];
   int          ctx_lane   [NCTX];
   int          ctx_tag    [NCTX];
   int          ctx_K      [NCTX];
@@ -975,7 +989,6 @@ package rxw_tb_sb_pkg;
       ctx_slot_len[c] = slot_len_value();
       ctx_tail[c] = 0;
       entry = q_size(Q_REC + s) > 0 ? q_pop(Q_REC + s) : -1;
-      ctx_entry[c] = entry;
       ctx_dropped[c] = entry < 0;
       if (entry < 0) begin
         if (drops[lane] < 65535) drops[lane]++;
@@ -1543,6 +1556,69 @@ package rxw_tb_sb_pkg;
     if (fe_busy() || return_busy()) return 0;
     for (int s = 0; s < 6; s++) if (pend_sym[s] >= 0 || iss_sym[s] >= 0) return 0;
     return 1;
+  endfunction
+
+  // a symbol of the phase that drains, not of one started behind it
+  function automatic bit earlier(input int id, input int serial);
+    return id >= 0 && sym_serial[id] < serial && !sym_held[id];
+  endfunction
+
+  // Idle but for the symbols from serial `serial` on and those held for a
+  // script, which belong to phases that have started behind the one
+  // draining
+  function automatic bit sb_idle_before(input int serial);
+    for (int s = 0; s < 6; s++) begin
+      if (earlier(fd_sym[s], serial) || q_size(Q_FE + s) > 0 && earlier(q_front(Q_FE + s), serial)) return 0;
+      if (earlier(pend_sym[s], serial) || earlier(iss_sym[s], serial)) return 0;
+      if (fa_sym[s] >= 0 || q_size(Q_FFT + s) > 0 && earlier(q_front(Q_FFT + s), serial)) return 0;
+      if (q_size(Q_TAIL + s) > 0 || q_size(Q_FIRST + s) > 0) return 0;
+      if (rt_ctx[s] >= 0 && rt_k[s] < ctx_K[rt_ctx[s]]) return 0;
+    end
+    return 1;
+  endfunction
+
+  // Bound on the cycle by which every symbol in the FFT model before
+  // serial `serial` has left ce. A lane returns one subcarrier per cycle,
+  // so it is done by the latest ready time plus the work of every symbol
+  // ready at or after it. A symbol is ready no earlier than the one ahead
+  // of it on its stream.
+  function automatic longint drain_bound(input int serial);
+    longint ready [3 * QDEPTH + 3];
+    longint work [3 * QDEPTH + 3];
+    longint bound, at, after, lane_end;
+    int     n, id, slow;
+    bound = cycle;
+    for (int l = 0; l < 2; l++) begin
+      n = 0;
+      for (int t = 0; t < 3; t++) begin
+        at = cycle;
+        if (fa_sym[3 * l + t] >= 0) begin
+          id = fa_sym[3 * l + t];
+          ready[n] = cycle;
+          work[n] = fa_K[3 * l + t] + sym_ret_extra[id] - fa_k[3 * l + t];
+          n++;
+        end
+        for (int i = 0; i < q_size(Q_FFT + 3 * l + t); i++) begin
+          id = q_buf[Q_FFT + 3 * l + t][(q_head[Q_FFT + 3 * l + t] + i) % QDEPTH];
+          if (!earlier(id, serial)) break;
+          if (sym_ready[id] > at) at = sym_ready[id];
+          ready[n] = at;
+          work[n] = 12 * nprb_value() + sym_ret_extra[id];
+          n++;
+        end
+      end
+      slow = 100 - return_idle_pct[l];
+      lane_end = cycle;
+      for (int i = 0; i < n; i++) begin
+        after = 0;
+        for (int j = 0; j < n; j++) if (ready[j] >= ready[i]) after += work[j];
+        at = ready[i] + after * 100 / slow;
+        if (at > lane_end) lane_end = at;
+      end
+      if (lane_end > bound) bound = lane_end;
+    end
+    // ce pipeline and the last tails
+    return bound + 32;
   endfunction
 
   function automatic void sb_final();

@@ -10,7 +10,7 @@ diff -ruN a/tb/rxw_tb.sv b/tb/rxw_tb.sv
    end
  
    // Inputs change half a cycle after the edge, so no clock-gate delay in
-@@ -597,17 +597,17 @@
+@@ -753,17 +753,17 @@
    logic [31:0] vec_weights [0:767];
    logic [31:0] vec_coef    [0:99];
    logic [31:0] vec_regmap  [0:287];
@@ -35,7 +35,7 @@ diff -ruN a/tb/rxw_tb.sv b/tb/rxw_tb.sv
      for (int i = 0; i < 768; i++) weight_tables[i] = vec_weights[i];
      for (int i = 0; i < 100; i++) coef_sets[i] = vec_coef[i];
    endtask
-@@ -615,7 +615,7 @@
+@@ -771,7 +771,7 @@
    // the bench's arithmetic against the reference model's own results
    function automatic void model_check();
      int          i, cases, points, nprb, prbs, ramp, set, count, code, over, slot_len, decisions;
@@ -44,7 +44,7 @@ diff -ruN a/tb/rxw_tb.sv b/tb/rxw_tb.sv
      logic [31:0] key, want, got, current, extension;
      logic [79:0] taps, values_i, values_q;
      longint      sum, total, q, symbol_end, last_end;
-@@ -636,9 +636,17 @@
+@@ -792,9 +792,17 @@
        long_flag = vec_window[i++];
        ramp = vec_window[i++];
        set = vec_window[i++];
@@ -62,7 +62,7 @@ diff -ruN a/tb/rxw_tb.sv b/tb/rxw_tb.sv
        for (int p = 0; p < points; p++) begin
          k = vec_window[i++];
          want = vec_window[i++];
-@@ -651,6 +659,7 @@
+@@ -807,6 +815,7 @@
          end else begin
            got = current;
          end
@@ -70,7 +70,7 @@ diff -ruN a/tb/rxw_tb.sv b/tb/rxw_tb.sv
          if (got !== want) fail($sformatf("bench window case %0d y[%0d] %08x, model %08x", c, k, got, want));
        end
      end
-@@ -664,6 +673,7 @@
+@@ -820,6 +829,7 @@
        nprb = vec_comp[i++];
        set = vec_comp[i++];
        ramp = vec_comp[i++];
@@ -78,7 +78,7 @@ diff -ruN a/tb/rxw_tb.sv b/tb/rxw_tb.sv
        points = vec_comp[i++];
        prbs = vec_comp[i++];
        for (int t = 0; t < 5; t++) taps[16 * t +: 16] = coef_sets[25 * set + 5 * ramp + t][15:0];
-@@ -677,7 +687,7 @@
+@@ -833,7 +843,7 @@
              values_i[16 * t +: 16] = current[15:0];
              values_q[16 * t +: 16] = current[31:16];
            end
@@ -87,19 +87,19 @@ diff -ruN a/tb/rxw_tb.sv b/tb/rxw_tb.sv
            sum += power(got);
          end
          if (p >= points) got = 32'(sum >> 8);
-@@ -1016,6 +1026,10 @@
-     int id;
+@@ -1191,6 +1201,10 @@
      feed_setup(FEED_STRICT, 0, 0);
      return_setup(20, 0, 0);
-+
+ 
 +    // Clipping under a wide e_r reshapes the PRB powers, and this run
 +    // wants given decisions, so e_r stays within each return's headroom.
 +    return_wide_pct = 0;
-     load_weights(TABLE_COSINE, -1);
- 
++
      // decisions, their reach and slot alignment
-@@ -1635,6 +1649,8 @@
-     check_map();
+     detector_setup(24, 2, 32'h20, 1, 2, 3, 4);
+     post_weights(TABLE_COSINE, -1);
+@@ -1997,6 +2011,8 @@
+     check_id_fields();
    endtask
  
 +  `include "build/final/src/tb/rxw_tb_scaling.svh"
@@ -107,7 +107,7 @@ diff -ruN a/tb/rxw_tb.sv b/tb/rxw_tb.sv
    // ------------------------------------------------------------------
    // Register transfers cut by resets
    // ------------------------------------------------------------------
-@@ -2090,6 +2106,7 @@
+@@ -2460,6 +2476,7 @@
  
    function automatic longint run_limit(input string name);
      case (name)
@@ -115,7 +115,7 @@ diff -ruN a/tb/rxw_tb.sv b/tb/rxw_tb.sv
        "detector":  return 1400000;
        "detector_corners": return 1400000;
        "compensator": return 500000;
-@@ -2104,6 +2121,7 @@
+@@ -2474,6 +2491,7 @@
    event run_start;
    bit   run_over = 0;
  
@@ -123,7 +123,7 @@ diff -ruN a/tb/rxw_tb.sv b/tb/rxw_tb.sv
    initial begin @(run_start); if (test_name == "workload")    begin test_workload();    run_over = 1; end end
    initial begin @(run_start); if (test_name == "ramps")       begin test_ramps();       run_over = 1; end end
    initial begin @(run_start); if (test_name == "compensator") begin test_compensator(); run_over = 1; end end
-@@ -2133,6 +2151,10 @@
+@@ -2503,6 +2521,10 @@
          -> run_start;
          while (!run_over) @(posedge core_clk);
        end
@@ -137,12 +137,15 @@ diff -ruN a/tb/rxw_tb.sv b/tb/rxw_tb.sv
 diff -ruN a/tb/rxw_tb_pkg.sv b/tb/rxw_tb_pkg.sv
 --- a/tb/rxw_tb_pkg.sv
 +++ b/tb/rxw_tb_pkg.sv
-@@ -13,12 +13,13 @@
+@@ -13,14 +13,15 @@
    localparam int MAX_K        = 12 * MAX_NPRB;
    localparam int RECORD_DEPTH = 4;
    localparam int DETECT_WORDS = 66;
 -  localparam logic [31:0] BLOCK_ID = 32'h5258_5701;
+-  localparam int REVISION       = 1;
 +  localparam logic [31:0] BLOCK_ID = 32'h5258_5702;
++  localparam int REVISION       = 2;
+   localparam int METAL_REVISION = 0;
  
    localparam int FE_RANDOM = 0;
    localparam int FE_CYCLIC = 1;
@@ -152,7 +155,7 @@ diff -ruN a/tb/rxw_tb_pkg.sv b/tb/rxw_tb_pkg.sv
  
    localparam int FR_RANDOM     = 0;
    localparam int FR_SMALL      = 1;
-@@ -28,6 +29,7 @@
+@@ -30,6 +31,7 @@
    localparam int FR_TONE       = 5;
    localparam int FR_HALF       = 6;
    localparam int FR_CORNER     = 7;
@@ -160,7 +163,7 @@ diff -ruN a/tb/rxw_tb_pkg.sv b/tb/rxw_tb_pkg.sv
  
    localparam int KIND_PLAIN      = 0;
    localparam int KIND_CONST      = 1;
-@@ -137,6 +139,7 @@
+@@ -139,6 +141,7 @@
        FE_CYCLIC: return hash_pair(key, (position + FFT_SIZE - prefix_length(long_flag)) % FFT_SIZE);
        FE_FULL:   return full_scale_pair(key, position);
        FE_SMALL:  return shift_pair(hash_pair(key, position), 4);
@@ -168,7 +171,7 @@ diff -ruN a/tb/rxw_tb_pkg.sv b/tb/rxw_tb_pkg.sv
        default:   return hash_pair(key, position);
      endcase
    endfunction
-@@ -147,6 +150,7 @@
+@@ -149,6 +152,7 @@
  
    function automatic logic [31:0] fr_sample(input int mode, input logic [31:0] key, input int index);
      case (mode)
@@ -176,7 +179,7 @@ diff -ruN a/tb/rxw_tb_pkg.sv b/tb/rxw_tb_pkg.sv
        FR_FULL:  return full_scale_pair(key, index);
        FR_SMALL: return shift_pair(hash_pair(key, index), 6);
        FR_INTERFERER:
-@@ -191,12 +195,56 @@
+@@ -193,12 +197,56 @@
    endfunction
  
    // taps and values are packed as five 16-bit fields, index 0 = c[-2] / x[k-2]
@@ -245,11 +248,11 @@ diff -ruN a/tb/rxw_tb_sb_pkg.sv b/tb/rxw_tb_sb_pkg.sv
 +  localparam int NSPOT   = 16;
    localparam longint NEVER = 64'sh4000_0000_0000_0000;
    localparam longint LONG_AGO = -64'sh4000_0000_0000_0000;
-   localparam int DECISION_BOUND = 1000;
-@@ -312,6 +313,12 @@
-   int          sym_samples  [NSYM];
+   localparam int NO_HOLD = 32'h7FFF_FFFF;
+@@ -315,6 +316,12 @@
    bit          sym_optional [NSYM];
    bit          sym_bad      [NSYM];
+   bit          sym_held     [NSYM];
 +  int          sym_peak     [NSYM];
 +  int          sym_exp      [NSYM][5];
 +  int          sym_fr_exp   [NSYM];
@@ -257,12 +260,12 @@ diff -ruN a/tb/rxw_tb_sb_pkg.sv b/tb/rxw_tb_sb_pkg.sv
 +  int          sym_spot_pos [NSYM][NSPOT];
 +  logic [31:0] sym_spot_val [NSYM][NSPOT];
  
-   function automatic int sym_alloc(input int lane, input int tag);
-     int id;
-@@ -342,6 +349,10 @@
-     sym_samples[id] = 0;
+   // symbols allocated while hold_new is set keep their returns for a script
+   bit          hold_new;
+@@ -350,6 +357,10 @@
      sym_optional[id] = 0;
      sym_bad[id] = 0;
+     sym_held[id] = hold_new;
 +    sym_peak[id] = 0;
 +    for (int r = 0; r < 5; r++) sym_exp[id][r] = -1;
 +    sym_fr_exp[id] = -1;
@@ -270,7 +273,7 @@ diff -ruN a/tb/rxw_tb_sb_pkg.sv b/tb/rxw_tb_sb_pkg.sv
      return id;
    endfunction
  
-@@ -349,6 +360,12 @@
+@@ -357,6 +368,12 @@
      return prefix_length(long_flag) + FFT_SIZE;
    endfunction
  
@@ -283,7 +286,7 @@ diff -ruN a/tb/rxw_tb_sb_pkg.sv b/tb/rxw_tb_sb_pkg.sv
    function automatic string mask_text(input int mask);
      string text;
      text = "";
-@@ -467,7 +484,7 @@
+@@ -475,7 +492,7 @@
      end else if (fd_stage[s] == 2) begin
        start = fd_pos[s] == 0;
        if (start) long_flag = sym_long[id];
@@ -292,7 +295,7 @@ diff -ruN a/tb/rxw_tb_sb_pkg.sv b/tb/rxw_tb_sb_pkg.sv
        src = id;
        pos = fd_pos[s];
        fd_pos[s]++;
-@@ -477,6 +494,7 @@
+@@ -485,6 +502,7 @@
        end
      end else begin
        start = 0;
@@ -300,7 +303,7 @@ diff -ruN a/tb/rxw_tb_sb_pkg.sv b/tb/rxw_tb_sb_pkg.sv
        fd_pos[s]++;
      end
      if (fd_stage[s] == 3 && fd_pos[s] >= sym_extra[id]) fd_sym[s] = -1;
-@@ -541,7 +559,7 @@
+@@ -549,7 +567,7 @@
  
    function automatic void fe_accept(input int lane, input bit valid, input logic [1:0] tag, input bit start,
                                      input bit long_flag, input int src, input int pos);
@@ -309,7 +312,7 @@ diff -ruN a/tb/rxw_tb_sb_pkg.sv b/tb/rxw_tb_sb_pkg.sv
      if (!valid || tag == 3 || !core_accepting()) return;
      s = 3 * lane + tag;
      if (start) begin
-@@ -567,9 +585,12 @@
+@@ -575,9 +593,12 @@
        in_sym[s] = -1;
        return;
      end
@@ -322,7 +325,7 @@ diff -ruN a/tb/rxw_tb_sb_pkg.sv b/tb/rxw_tb_sb_pkg.sv
          if (pend_sym[s] != id) begin
            if (pend_sym[s] >= 0) fail($sformatf("stream %0d: two symbols wait for issue", s));
            pend_sym[s] = id;
-@@ -608,10 +629,29 @@
+@@ -617,10 +638,29 @@
      lane = sym_lane[id];
      first = window_start(sym_long[id]);
      length = ramp_length(ramp);
@@ -356,7 +359,7 @@ diff -ruN a/tb/rxw_tb_sb_pkg.sv b/tb/rxw_tb_sb_pkg.sv
    endfunction
  
    function automatic bit fi_value_check(input int id, input int n, input logic [31:0] data);
-@@ -644,7 +684,8 @@
+@@ -653,7 +693,8 @@
      h_push(ITEM_DROP + lane, {16'(overflows[lane]), 16'(drops[lane])}, cycle - 40, cycle + 200);
    endfunction
  
@@ -366,7 +369,7 @@ diff -ruN a/tb/rxw_tb_sb_pkg.sv b/tb/rxw_tb_sb_pkg.sv
      int     s, id, keep, latency, first;
      longint e, x;
      bit     solo;
-@@ -670,6 +711,10 @@
+@@ -680,6 +721,10 @@
          why = {why, $sformatf(" ramp %0d: y[0] %08x", r, fi_expected(id, r, 0))};
          continue;
        end
@@ -377,7 +380,7 @@ diff -ruN a/tb/rxw_tb_sb_pkg.sv b/tb/rxw_tb_sb_pkg.sv
        keep |= 1 << r;
        if (e < 0 || sym_e[id][r] < e) e = sym_e[id][r];
      end
-@@ -679,7 +724,8 @@
+@@ -689,7 +734,8 @@
      sym_start[id] = cycle;
      sym_state[id] = ST_ISSUING;
      if (keep == 0) begin
@@ -387,7 +390,7 @@ diff -ruN a/tb/rxw_tb_sb_pkg.sv b/tb/rxw_tb_sb_pkg.sv
        sym_bad[id] = 1;
      end else begin
        sym_mask[id] = keep;
-@@ -749,7 +795,7 @@
+@@ -759,7 +805,7 @@
          iss_sym[s] = -1;
          sym_state[id] = ST_ABANDONED;
        end else begin
@@ -396,7 +399,7 @@ diff -ruN a/tb/rxw_tb_sb_pkg.sv b/tb/rxw_tb_sb_pkg.sv
          void'(fi_value_check(id, n, data));
          if (n == FFT_SIZE - 1) begin
            iss_sym[s] = -1;
-@@ -762,9 +808,8 @@
+@@ -772,9 +818,8 @@
        if (!start || tag == 3) begin
          if (!lax) fail($sformatf("fi lane %0d: unexpected sample of stream %0d (start %0d)", lane, tag, start));
        end else begin
@@ -407,9 +410,9 @@ diff -ruN a/tb/rxw_tb_sb_pkg.sv b/tb/rxw_tb_sb_pkg.sv
        end
      end
  
-@@ -802,6 +847,29 @@
-   bit     return_hold;
-   bit     return_wait;
+@@ -816,6 +861,29 @@
+   // registers of their own phase are written.
+   int     gated_from = NO_HOLD;
    longint fr_cycles [2];
 +  int     fr_exp_due [2] = '{-1, -1};
 +  int     return_wide_pct = 20;
@@ -437,7 +440,7 @@ diff -ruN a/tb/rxw_tb_sb_pkg.sv b/tb/rxw_tb_sb_pkg.sv
  
    // Return script of a lane: one character per cycle, '.' for no
    // transfer and 'a' to 'c' for tags 0 to 2. The FFT model follows it
-@@ -839,6 +907,7 @@
+@@ -854,6 +922,7 @@
      data = rand32();
      src = -1;
      k = -1;
@@ -445,7 +448,7 @@ diff -ruN a/tb/rxw_tb_sb_pkg.sv b/tb/rxw_tb_sb_pkg.sv
  
      any = 0;
      for (int t = 0; t < 3; t++) begin
-@@ -896,6 +965,10 @@
+@@ -911,6 +980,10 @@
      id = fa_sym[s];
      k = fa_k[s];
      src = id;
@@ -456,7 +459,7 @@ diff -ruN a/tb/rxw_tb_sb_pkg.sv b/tb/rxw_tb_sb_pkg.sv
      if (k < fa_K[s]) data = fr_sample(sym_fr_mode[id], sym_fr_key[id], k);
      fa_k[s]++;
      if (fa_k[s] >= fa_K[s] + sym_ret_extra[id]) fa_sym[s] = -1;
-@@ -934,6 +1007,7 @@
+@@ -948,6 +1021,7 @@
    longint      ctx_xlast  [NCTX];
    longint      ctx_sum    [NCTX][MAX_NPRB];
    int          ctx_tail   [NCTX];
@@ -464,7 +467,7 @@ diff -ruN a/tb/rxw_tb_sb_pkg.sv b/tb/rxw_tb_sb_pkg.sv
  
    int          rt_ctx [6];
    int          rt_k   [6];
-@@ -946,6 +1020,9 @@
+@@ -960,6 +1034,9 @@
    int          tails_own;
    int          tails_other;
    int          tails_free;
@@ -474,15 +477,15 @@ diff -ruN a/tb/rxw_tb_sb_pkg.sv b/tb/rxw_tb_sb_pkg.sv
    longint      last_ce  [6];
    longint      last_ret [6];
  
-@@ -974,6 +1051,7 @@
+@@ -988,6 +1065,7 @@
        // new returns, so the value here at fr_start is the same.
        ctx_slot_len[c] = slot_len_value();
        ctx_tail[c] = 0;
 +      ctx_exp[c] = sym_fr_exp[src];
        entry = q_size(Q_REC + s) > 0 ? q_pop(Q_REC + s) : -1;
-       ctx_entry[c] = entry;
        ctx_dropped[c] = entry < 0;
-@@ -1036,7 +1114,27 @@
+       if (entry < 0) begin
+@@ -1049,7 +1127,27 @@
        values_i[16 * t +: 16] = x[15:0];
        values_q[16 * t +: 16] = x[31:16];
      end
@@ -511,7 +514,7 @@ diff -ruN a/tb/rxw_tb_sb_pkg.sv b/tb/rxw_tb_sb_pkg.sv
    endfunction
  
    function automatic bit ce_value_check(input int c, input int k, input logic [31:0] data);
-@@ -1265,6 +1363,7 @@
+@@ -1278,6 +1376,7 @@
        if (ctx_tail[c] == 2 && q_size(Q_TAIL + s) > 0 && q_front(Q_TAIL + s) == c) void'(q_pop(Q_TAIL + s));
      end
      if (!checked) ctx_bad[c] = 1;
@@ -519,7 +522,7 @@ diff -ruN a/tb/rxw_tb_sb_pkg.sv b/tb/rxw_tb_sb_pkg.sv
      e = power(data);
      ctx_sum[c][k / 12] += e;
      if (measuring && checked && !ctx_bad[c]) ce_done[ctx_lane[c]]++;
-@@ -1304,6 +1403,7 @@
+@@ -1317,6 +1416,7 @@
        if (s >= 0) begin
          c = q_front(Q_TAIL + s);
          k = ctx_K[c] - 2 + ctx_tail[c];
@@ -530,7 +533,7 @@ diff -ruN a/tb/rxw_tb_sb_pkg.sv b/tb/rxw_tb_sb_pkg.sv
 diff -ruN a/tb/rxw_tb_scaling.svh b/tb/rxw_tb_scaling.svh
 --- a/tb/rxw_tb_scaling.svh
 +++ b/tb/rxw_tb_scaling.svh
-@@ -0,0 +1,385 @@
+@@ -0,0 +1,411 @@
 +  // ==================================================================
 +  // rxw_tb_scaling.svh   Run scaling: block exponent and its compensation
 +  // ==================================================================
@@ -701,10 +704,13 @@ diff -ruN a/tb/rxw_tb_scaling.svh b/tb/rxw_tb_scaling.svh
 +  // Verdicts
 +  // ------------------------------------------------------------------
 +
-+  function automatic void scaling_verify(input string phase);
++  // The first `count` symbols on the list belong to the phase; those
++  // after them to the phase started behind it.
++  function automatic void scaling_verify(input string phase, input int count = -1);
 +    int id, ramp, state;
++    if (count < 0) count = sc_checks;
 +    if (ctx_next < sc_verified) fail("bench: return contexts wrapped during the scaling run");
-+    for (int i = 0; i < sc_checks; i++) begin
++    for (int i = 0; i < count; i++) begin
 +      id = sc_check_id[i];
 +      ramp = sc_check_ramp[i];
 +      if (sc_check_after[i] == AFTER_ABANDONED) begin
@@ -725,25 +731,41 @@ diff -ruN a/tb/rxw_tb_scaling.svh b/tb/rxw_tb_scaling.svh
 +                       state == 0 ? "not seen" : "not checked in full"));
 +    end
 +    $display("scaling: %s checked up to cycle %0d", phase, cycle);
-+    sc_checks = 0;
++    for (int i = count; i < sc_checks; i++) begin
++      sc_check_id[i - count] = sc_check_id[i];
++      sc_check_ramp[i - count] = sc_check_ramp[i];
++      sc_check_exp[i - count] = sc_check_exp[i];
++      sc_check_after[i - count] = sc_check_after[i];
++    end
++    sc_checks -= count;
 +    sc_verified = ctx_next;
 +  endfunction
++
++  // The next phase's symbols start behind the last ones of this phase,
++  // once the front end is idle, with their returns gated as for programs
++  // started behind.
++  task automatic scaling_behind(output int count);
++    while (fe_busy() || issue_waiting()) @(posedge core_clk);
++    count = sc_checks;
++    gate_next();
++    behind_begun = 1;
++  endtask
 +
 +  // ------------------------------------------------------------------
 +  // Run: scaling
 +  // ------------------------------------------------------------------
 +
 +  task automatic test_scaling();
-+    int    x, y, id, waits;
++    int    x, y, id, waits, count;
 +    int    ids [6];
 +    string limits;
 +    feed_setup(FEED_STRICT, 0, 0);
 +    return_setup(20, 0, 0);
-+    load_weights(TABLE_COSINE, -1);
 +    load_coef(COEF_SPREAD);
 +    csr_wr(ADDR_NPRB, 24);
 +    csr_wr(ADDR_SLOT_LEN, 2);
 +    csr_check(ADDR_ID);
++    post_weights(TABLE_COSINE, -1);
 +    sc_checks = 0;
 +    sc_verified = ctx_next;
 +    clip_watch = 1;
@@ -751,6 +773,7 @@ diff -ruN a/tb/rxw_tb_scaling.svh b/tb/rxw_tb_scaling.svh
 +    // peaks at every boundary and in every place, returns with e_r 0 to 15
 +    scaling_table();
 +    for (int s = 0; s < 6; s++) set_ramp(s, sc_ramp[s]);
++    wait_weights(3 * window_end(0, 0));
 +    sc_running = 6;
 +    for (int s = 0; s < 6; s++) begin
 +      fork
@@ -759,19 +782,12 @@ diff -ruN a/tb/rxw_tb_scaling.svh b/tb/rxw_tb_scaling.svh
 +      join_none
 +    end
 +    while (sc_running > 0) @(posedge core_clk);
-+    wait_quiet();
-+    scaling_verify("placed peaks");
-+    for (int e = 0; e < 16; e++) begin
-+      limits = "";
-+      if (ce_limits[e][0]) limits = {limits, " +32767"};
-+      if (ce_limits[e][1]) limits = {limits, " -32768"};
-+      if (ce_limits[e] != 2'b11) fail($sformatf("bench: outputs with e_r %0d clipped only at {%s }", e, limits));
-+    end
 +
 +    // A symbol abandoned after -32768, then a full ramp whose last sample
 +    // is followed three cycles later by the next symbol's -32768 at j = 0,
 +    // which that symbol must not count either. Samples past the end of a
 +    // symbol and a quiet symbol close the stream.
++    scaling_behind(count);
 +    for (int s = 0; s < 6; s++) set_ramp(s, 4);
 +    for (int s = 0; s < 6; s++) begin
 +      id = scaling_symbol(s, 0, 4, 6, FR_LADDER, 0);
@@ -800,13 +816,21 @@ diff -ruN a/tb/rxw_tb_scaling.svh b/tb/rxw_tb_scaling.svh
 +      expect_symbol(id, 4, 0, AFTER_RETURNED);
 +      fe_push(id);
 +    end
-+    wait_quiet();
-+    scaling_verify("window end");
++    wait_quiet(QUIET_MARGIN, behind_from);
++    scaling_verify("placed peaks", count);
++    for (int e = 0; e < 16; e++) begin
++      limits = "";
++      if (ce_limits[e][0]) limits = {limits, " +32767"};
++      if (ce_limits[e][1]) limits = {limits, " -32768"};
++      if (ce_limits[e] != 2'b11) fail($sformatf("bench: outputs with e_r %0d clipped only at {%s }", e, limits));
++    end
++    open_behind();
 +
 +    // Two streams of a lane ready for the same free phase while a third
 +    // holds one, as in the protocol run, with -32768 right after the
 +    // window's last sample of both. The one that waits for a phase must
 +    // still leave with the exponent of its own window.
++    scaling_behind(count);
 +    feed_setup(FEED_EAGER, 0, 0);
 +    waits = phase_waits;
 +    for (int l = 0; l < 2; l++) begin
@@ -832,6 +856,9 @@ diff -ruN a/tb/rxw_tb_scaling.svh b/tb/rxw_tb_scaling.svh
 +        fe_push(id);
 +      end
 +    end
++    wait_quiet(QUIET_MARGIN, behind_from);
++    scaling_verify("window end", count);
++    open_behind();
 +    wait_quiet();
 +    scaling_verify("phase wait");
 +    if (phase_waits < waits + 2) fail($sformatf("bench: %0d starts waited for a phase, expected 2", phase_waits - waits));
@@ -874,15 +901,11 @@ diff -ruN a/tb/rxw_tb_scaling.svh b/tb/rxw_tb_scaling.svh
 +      expect_symbol(id, 2, 0, AFTER_RETURNED);
 +      fe_push(id);
 +    end
-+    wait_quiet();
-+    scaling_verify("mid-symbol reset");
-+    check_status();
-+    for (int s = 0; s < 6; s++) check_detect(s, s, 23, 6);
 +
 +    // Core reset in mid-return, with e_r 11 on every stream. Stream 3
 +    // returns first, so lane 1 is further on at the reset. The FFT model
 +    // sends the rest of the cut returns, which the block ignores.
-+    csr_wr(ADDR_SLOT_LEN, 2);
++    scaling_behind(count);
 +    for (int s = 0; s < 6; s++) begin
 +      ids[s] = scaling_symbol(s, 0, 2, 3, FR_LADDER, 11);
 +      place_sample(ids[s], 300, 32'h0000_2000);
@@ -890,6 +913,12 @@ diff -ruN a/tb/rxw_tb_scaling.svh b/tb/rxw_tb_scaling.svh
 +      expect_symbol(ids[s], 2, 3, AFTER_ISSUED);
 +      fe_push(ids[s]);
 +    end
++    wait_quiet(QUIET_MARGIN, behind_from);
++    scaling_verify("mid-symbol reset", count);
++    check_status();
++    for (int s = 0; s < 6; s++) check_detect(s, s, 23, 6);
++    csr_wr(ADDR_SLOT_LEN, 2);
++    open_behind();
 +    while (!(fa_sym[0] == ids[0] && fa_k[0] >= 100)) @(posedge core_clk);
 +    core_reset(100.0);
 +    csr_check(ADDR_ID);
