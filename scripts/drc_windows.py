@@ -4,9 +4,9 @@
 
 # Run as: klayout -zz -rd folders="DIR1 DIR2 ..." -r scripts/drc_windows.py
 # Each folder is the drc folder of one sign-off run. A window file holds
-# every shape near its window whole, so the window is found from the
-# smallest bounding box among the layers that are cut to it, on the grid
-# of the die's columns and rows of about 10 um.
+# every shape near its window whole, so the window is taken as the centre
+# of the largest layer bounds that stay within 20 um, on the grid of the
+# die's columns and rows of about 10 um.
 
 import glob
 import math
@@ -28,9 +28,9 @@ def window_of(path):
         if shapes.is_empty():
             continue
         bounds = shapes.bbox().to_dtype(layout.dbu)
-        if bounds.width() <= 20 and bounds.height() <= 20:
-            box = bounds if box is None else box & bounds
-    if box is None or box.empty():
+        if bounds.width() <= 20 and bounds.height() <= 20 and (box is None or bounds.area() > box.area()):
+            box = bounds
+    if box is None:
         raise SystemExit(f"drc_windows: no window found in {path}")
     centre = box.center()
     column = int((centre.x - die.left) / (die.width() / columns))
