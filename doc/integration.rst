@@ -28,9 +28,10 @@ Item                        Base                   Final
 ``ID`` revision field       1                      2
 ``fi_exp``                  driven to 0            block exponent, 0 to 4
 ``fr_exp``                  not read               read with ``fr_start``
-synthesized cells           83,904                 86,481
+synthesized cells           83,732                 86,609
 scan flip-flops             18,770                 18,966
-sign-off                    pass, release_1_0      pass, release_1_0
+spare cells and ties        1,472                  1,472
+sign-off                    pass, release_1_1      pass, release_1_1
 ==========================  =====================  =====================
 
 2 Placement and pins
@@ -60,7 +61,7 @@ along the edge in um from the die's lower-left corner, the pin name and its
 layer. The edges follow in the order west, south, east and north, each sorted
 by position. The file is identical for both revisions. The final revision's
 sign-off configuration holds its outline, ports, pins and pin order frozen
-against the base database, and that check passed in run release_1_0.
+against the base database, and that check passed in run release_1_1.
 
 3 Power grid and IR drop
 ========================
@@ -213,10 +214,11 @@ parasitics      rxw_slow.spef, rxw_typical.spef,     no
 
 ``views/MANIFEST.txt`` lists all views of both revisions with the size and
 SHA-256 sum that the release run gave them, so a rebuilt view can be compared
-with the released one. The GDS carries its write time in each structure
-header, so a rebuilt GDS matches the manifest in size only. Each committed
+with the released one. The GDS is written without structure times, so a
+rebuild of the release commit gives the manifest's GDS bytes. Each committed
 view except the pin order begins with a line that names the revision it was
-generated from.
+generated from. The LEF and the pin order of release 1.1 are those of release
+1.0, byte for byte.
 
 7 Power at the workload
 =======================
@@ -229,8 +231,8 @@ in the table below with the run that gave them.
 ==========  ==========  ========================  ===================
 Revision    Power       Static drop, worst rail   Run
 ==========  ==========  ========================  ===================
-base        100.5 mW    1.69%                     run release_1_0
-final       102.1 mW    1.84%                     run release_1_0
+base        101.0 mW    1.58%                     run release_1_1
+final       102.3 mW    1.71%                     run release_1_1
 ==========  ==========  ========================  ===================
 
 8 Test
@@ -286,9 +288,40 @@ base revision is the fallback. Because outline, pins and grid are the same,
 the fallback replaces the block's GDS and views and nothing else in the chip.
 Software tells the revisions apart by the revision field of the ``ID``
 register (RXW Interface Specification, section 9.2), which reads 0x52585701
-in the base revision and 0x52585702 in the final.
+in the base revision and 0x52585702 in the final while no metal change has
+been made (section 10).
 
-10 Estimates
+10 Spare cells and metal changes
+================================
+
+Both revisions carry 64 clusters of spare cells, 1,344 spares and 128 ties
+that hold their inputs, about 1.5% of the placed cells (RXW Specification
+and Plan, section 6.5). Each cluster holds inverters, a buffer, two-input gates, AND-OR forms,
+a flip-flop and a high and a low tie. Every logic cell has a spare of each
+kind within 40 um. The spares are part of the GDS and the routed netlist, and
+not of the synthesized one.
+
+A fix after the base layers are fixed is made in the metal layers alone by
+the block's metal-only ECO stage. It maps the changed logic onto the nearest
+free spares of the released layout and reroutes only the nets that the change
+touches. Cells, fill, pins and the M8 and M9 grid stay where they are, which
+the block's sign-off checks against the released layout. A metal change is
+delivered as a new GDS, routed netlist, SPEF and timing views of the same
+revision. The LEF and the pin order stay the same, so the chip's floorplan and
+routing need no change, and its timing is run again on the new views.
+
+Each metal change raises one more bit of the metal revision field, ``ID``
+bits [7:4], from 0 through 1, 3 and 7 to 15 (RXW Interface Specification,
+section 9.2). Software reads the field to tell a changed layout from the
+released one. In release 1.1 the field reads 0 in both revisions.
+
+The stage takes changes of the exponent's reference point and of register
+fields within the spares. A change of the detector's decision, the
+compensator's saturation or the window shift's rounding needs more spares in
+one region than the clusters hold, and the stage stops on it before it
+changes anything; such a change needs a new placement.
+
+11 Estimates
 ============
 
 The SRAM macros have a Liberty view at the typical corner only. The figures
