@@ -36,3 +36,7 @@ clock_port_buffer_base,83904,cells,edge_rows,300.3x231.1,eco route (sign-off tim
 clock_port_buffer_final,86481,cells,edge_rows,300.3x231.1,hold round (sign-off timing),19.6,0.0,9.1,0,,,3507,,,,clock_port_buffer.rst
 release_1_0_base,83904,cells,edge_rows,300.3x231.1,eco route (whole sign-off and release),17.1,0.0,3.2,0,0,15325,3150,,100.5,1.69,release.rst
 release_1_0_final,86481,cells,edge_rows,300.3x231.1,hold round (whole sign-off and release),19.6,0.0,9.1,0,0,15694,3507,,102.1,1.84,release.rst
+spares_tied_base,83732,cells,edge_rows,300.3x231.1,eco route (sign-off timing),3.5,0.0,3.9,0,,,3564,,,,spares.rst
+spares_tied_final,86609,cells,edge_rows,300.3x231.1,hold round (sign-off timing),13.8,0.0,6.7,0,,,3741,,,,spares.rst
+release_1_1_base,83732,cells,edge_rows,300.3x231.1,eco route (whole sign-off),8.0,0.0,2.7,0,0,15632,3896,,101.0,1.58,release_1_1.rst
+release_1_1_final,86609,cells,edge_rows,300.3x231.1,hold round (whole sign-off),12.8,0.0,7.4,0,0,16002,4576,,102.3,1.71,release_1_1.rst
