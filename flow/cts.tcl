@@ -20,6 +20,7 @@ estimate_parasitics -placement
 clock_tree_synthesis \
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     {*}$::env(CTS_ARGS)
 
 # --------------------------------------------------------------------

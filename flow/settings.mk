@@ -50,6 +50,13 @@ export SPARE_BOUND         ?= 40
 # may not trade more skew than that for slack.
 export CTS_MAX_SKEW        ?= 30
 
+# Longest wire between two cells of a tree. Unbounded, the builder left
+# the base's core_clk root 135 um from its only load, and one branch of
+# a gated tree 104 um from its driver: 69 ps of slew at their inputs at
+# the slow corner, against the clock report's 60 ps. At 80 um the
+# builder buffers such wires itself.
+export CTS_BUF_DISTANCE    ?= 80
+
 # --------------------------------------------------------------------
 # Repair on extracted wires
 # --------------------------------------------------------------------
