@@ -31,7 +31,7 @@ Item                        Base                   Final
 synthesized cells           83,732                 86,609
 scan flip-flops             18,770                 18,966
 spare cells and ties        1,472                  1,472
-sign-off                    pass, release_1_1      pass, release_1_1
+sign-off                    pass, release_1_1b     pass, release_1_1b
 ==========================  =====================  =====================
 
 2 Placement and pins
@@ -61,7 +61,7 @@ along the edge in um from the die's lower-left corner, the pin name and its
 layer. The edges follow in the order west, south, east and north, each sorted
 by position. The file is identical for both revisions. The final revision's
 sign-off configuration holds its outline, ports, pins and pin order frozen
-against the base database, and that check passed in run release_1_1.
+against the base database, and that check passed in run release_1_1b.
 
 3 Power grid and IR drop
 ========================
@@ -231,8 +231,8 @@ in the table below with the run that gave them.
 ==========  ==========  ========================  ===================
 Revision    Power       Static drop, worst rail   Run
 ==========  ==========  ========================  ===================
-base        101.0 mW    1.58%                     run release_1_1
-final       102.3 mW    1.71%                     run release_1_1
+base        102.9 mW    1.80%                     run release_1_1b
+final       104.6 mW    1.62%                     run release_1_1b
 ==========  ==========  ========================  ===================
 
 8 Test

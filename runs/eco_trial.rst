@@ -12,11 +12,15 @@ Metal-only ECO trial on the final revision
 The trial change (``tests/cases/eco_trial.patch``) moves the block exponent's
 reference point one bit up in the window engines, so that a peak of 4096 to
 8191 gives 1 where it gave 2, and sets the metal revision field of ``ID`` to
-1. It is a test input of the stage, not a shipped revision. ``make signoff``
-of run ``release_1_1`` applied it with ``make trial-signoff`` to a copy of
-the final revision's 1.1 build in the clean checkout of c27eb79, and judged
-the result with ``signoff/rxw_trial.toml``. The working build of the same
-commit gave the same patch, spares and routing.
+1. It is a test input of the stage, not a shipped revision. ``make
+trial-signoff`` in run ``release_1_1b`` applied it to a copy of the final
+revision's 1.1 build in the clean checkout of 58fad3e, and judged the result
+with ``signoff/rxw_trial.toml``. The trial's first sign-off in that run was
+stopped by the kernel for want of memory after the stage had run; ``make
+trial-signoff`` was run again in the same clone, with the stage's outputs
+unchanged, and its sign-off ran to the end. The trial on c27eb79's layout
+(run ``release_1_1``) gave the same patch and spares; its figures are in
+section 4.
 
 2 Stage
 =======
@@ -42,27 +46,31 @@ AOI21x1    1
 TIEHIx1    1
 =========  =====
 
-The farthest spare stood 26.2 um from the mean of the pins it joins. 18
+The farthest spare stood 25.9 um from the mean of the pins it joins. 18
 register inputs were rewired and 154 nets touched, whose wires were removed
-and routed again. The router also rerouted 180 nets that the change did not
+and routed again. The router also rerouted 210 nets that the change did not
 rewire. The stage's own figures, before and after, are given below; its
-fill count was 31,749 cells before and after::
+fill count was 33,250 cells before and after::
 
                          before      after
-    setup_wns_ps           11.5       11.5
-    hold_wns_ps             7.8        7.8
+    setup_wns_ps           15.6        9.3
+    hold_wns_ps             8.3        8.3
+
+The stage's setup figure comes from its own extraction of the changed
+layout, which sign-off's does not repeat: sign-off reads the changed
+layout 0.7 ps better than the released one at SS (section 3).
 
 Wiring changed on M1 to M7 (``layers.txt`` of the trial's build)::
 
-    nets: 283 changed, 51 added, 0 removed
-      180 of them were not rewired by the change and were rerouted by the router
-      M1     199 nets
-      M2     301 nets
-      M3     314 nets
-      M4     235 nets
-      M5     154 nets
-      M6     95 nets
-      M7     22 nets
+    nets: 313 changed, 51 added, 0 removed
+      210 of them were not rewired by the change and were rerouted by the router
+      M1     206 nets
+      M2     306 nets
+      M3     318 nets
+      M4     250 nets
+      M5     188 nets
+      M6     133 nets
+      M7     54 nets
     specialnets: 0 changed, 0 added, 0 removed
 
 3 Sign-off
@@ -78,40 +86,48 @@ constrained. Every one passed, antenna having nothing to judge on ASAP7::
 
 The frozen check found 0 changes in each of its nine items: base layers,
 pins, pin order, ports, outline and V7, M8, V8 and M9. Its figures count
-334 nets rerouted, and one cell added and one removed, with no cell moved or
-resized. Timing before the change (the final revision's release run) and
-after it is given in the table below, in ps.
+364 nets rerouted, and one cell added and one removed, with no cell moved or
+resized, while its base layers item finds no change; what the added and
+removed cell stand for was not traced.
+Timing before the change (the final revision's whole run of release_1_1b)
+and after it is given in the table below, in ps.
 
 =========  ==============  ==============  ==============  ==============
 Corner     Setup before    Setup after     Hold before     Hold after
 =========  ==============  ==============  ==============  ==============
-SS         +12.8           +12.4           +25.5           +25.5
-TT         +75.7           +73.5           +14.0           +14.0
-FF         +107.3          +107.4          +7.4            +7.4
+SS         +14.1           +14.8           +25.4           +25.4
+TT         +74.2           +73.7           +14.3           +14.3
+FF         +105.1          +105.0          +7.7            +7.7
 =========  ==============  ==============  ==============  ==============
 
 The case of ``tests/cases/eco_overflow.patch``, one bit more into the
 compensator's shifter, stopped the stage as it must in the same run::
 
-    ECO STOP: patch cell _1397_ needs a free OAI21x1_ASAP7_75t_L within 40 um of (22.5, 131.0) um,
-    and the region has none left (55 free on the whole die); the change needs more spares of this
+    ECO STOP: patch cell _0770_ needs a free NAND2x1_ASAP7_75t_L within 40 um of (26.1, 124.2) um,
+    and the region has none left (88 free on the whole die); the change needs more spares of this
     kind than the region holds
 
-4 What the stage could not hold
+4 Trial on the first candidate
+==============================
+
+On c27eb79's layout (run ``release_1_1``) the same patch took the same 51
+spares and high tie. The farthest spare stood 26.2 um away, and the router
+rerouted 180 nets beyond the 154 touched. Its sign-off passed the same 13
+checks, with setup at SS going from +12.8 to +12.4 ps and hold unchanged
+(+7.4 ps at FF).
+
+5 What the stage could not hold
 ===============================
 
-The router does not keep the wires of nets next to the touched ones: 180
+The router does not keep the wires of nets next to the touched ones: 210
 other nets were rerouted, on every signal layer. Cells, fill, pins, the
 supply nets and M8 and M9 are unchanged, which sign-off's frozen check and
-the wiring comparison both show. The released GDS was compared with the
-manifest of the release before the manifest was written, so the stage's
-record says that it differed; the manifest written afterwards holds the
-same checksum.
+the wiring comparison both show.
 
-5 First trial
+6 First trial
 =============
 
-The first trial on the same layout took 48 spares and failed sign-off's
+The first trial on c27eb79's layout took 48 spares and failed sign-off's
 equivalence on one register, ``g_lane[1].u_forward.u_window.g_stream[1].
 u_stream.exponent[2]``. Its patch reused an inverter of the synthesized
 netlist that layout repair had put behind an inverter of its own, so that

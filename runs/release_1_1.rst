@@ -6,88 +6,133 @@
 Release 1.1 of both revisions
 =============================
 
-1 Run
-=====
+Release 1.1 is built from commit 58fad3e (run ``release_1_1b``). A first
+candidate, commit c27eb79 (run ``release_1_1``), passed sign-off on both
+revisions, but its base missed the project's own clock report. The one build
+change between them bounds the clock trees' wires at 80 um
+(``runs/base_clock_slew_1_1.rst``); 58fad3e also carries the views rebuilt
+on those trees and the shortened bench.
 
-Run ``release_1_1`` was made in a fresh clone of commit c27eb79, with the
-build folder empty and an empty home folder. Three steps were planned:
+1 Run release_1_1b (58fad3e, the release)
+=========================================
+
+The run was made in a fresh clone of commit 58fad3e, with the build folder
+empty and an empty home folder. The steps were as follows:
 
 1. ``make signoff SIGNOFF_ARGS="--record -j 6"`` rebuilt both revisions
-   from the RTL to GDS and their hand-off views, ran the project's own
-   checks on both, the whole sign-off of ``signoff/rxw.toml`` and
-   ``signoff/rxw_final.toml`` side by side, the grid check, the
-   detector-pick check, the metal-only ECO trial with its sign-off, and the
-   overflow case. The two revisions' part took 112 minutes.
-2. The recorded figures were committed (d645e39), which changes no input of
-   the build.
-3. ``signoff run --release`` on each configuration in the same clone, with
-   outputs of their own, and ``views/MANIFEST.txt`` written from the clone's
-   views (e316011).
+   from the RTL to GDS and their hand-off views. It ran every own check of
+   both revisions, then the whole sign-off of both configurations side by
+   side, then the grid check, the detector-pick check, the metal-only ECO
+   trial with its sign-off, and the overflow case.
+2. ``signoff run --release`` on each configuration, in the same clone, with
+   outputs of their own. These were started while step 1's sign-off runs
+   were still running.
+3. ``make manifest VIEWS_COMMIT=58fad3e`` in the clone, and the recorded
+   figures committed (7ac6888).
 
-Step 3's manifest was written. Its two sign-off runs were started, with six
-cores each beside the trial's sign-off, and stopped after 10 minutes, when
-the machine's memory ran short and the runs would have ended too late for
-continuous integration in the same session; they have not been run, so the
-release bars of 1.1 are not yet shown.
+Four sign-off runs on the machine at once were more than its 47 GB of
+memory could hold, and the kernel stopped three of them:
 
-A first clean checkout of 5821d3f was stopped. Its base sign-off was killed
-by the kernel for want of memory while other runs shared the machine, and
-its floorplan check failed on the spares' supply pins, which the place
-stage had not joined to the grid (fixed in c27eb79, with the routed layouts
-unchanged byte for byte). In step 1 the revisions' sign-off ran with six
-cores each and nothing else large on the machine.
+* the base's whole recorded run of step 1, after its crossings check;
+* the trial's sign-off of step 1, after its ECO stage had run to the GDS;
+* the base's first ``--release`` run.
 
-2 Results
-=========
+The final revision's whole recorded run, its ``--release`` run, and every
+other part of step 1 ran to their end. The rest was then run in the same
+clone, one or two sign-off runs at a time:
 
-Both configurations gave SIGNOFF PASS in step 1. The verdicts are given
-below::
+* ``signoff run signoff/rxw.toml --record --only power`` renewed the base's
+  power figure in the record. The base's other recorded figures stay those
+  of c27eb79, and ``--release`` compares them within 2%.
+* The base's ``--release`` was run again.
+* ``make trial-signoff`` was run again, which repeated the ECO stage and
+  its sign-off.
 
-    SIGNOFF PASS rxw: 29 passed; not applicable: frozen, antenna, levels, faults, record
-    SIGNOFF PASS rxw_final: 30 passed; not applicable: antenna, levels, faults, record
+The base's sign-off therefore rests on its ``--release`` run, which runs
+every check of the whole run and adds the release bars.
 
-The own checks of ``make signoff`` gave the results in the table below. Each
-one's broken case failed as it must. The base's clock report failed, as
-``runs/base_clock_slew_1_1.rst`` records.
+2 Results of release_1_1b
+=========================
+
+The verdicts are given below::
+
+    SIGNOFF PASS rxw_final: 30 passed; not applicable: antenna, levels, faults, record   (whole run, --record)
+    SIGNOFF PASS rxw_final: 31 passed; not applicable: antenna, levels, faults   (--release)
+    SIGNOFF PASS rxw: 30 passed; not applicable: frozen, antenna, levels, faults   (--release)
+
+Every own check of ``make signoff`` passed on both revisions. Each one's
+broken case failed as it must. The results are given in the table below.
 
 =================  ==========================================  ==========================================
 Check              Base                                        Final
 =================  ==========================================  ==========================================
-check-floorplan    53.9% / 84.2%, 16 chains, 18,770 flops      55.2% / 84.7%, 16 chains, 18,966 flops
-scan-shift         all 16 chains after 1,611 shifts            all 16 chains after 1,624 shifts
+check-floorplan    53.9% / 84.2%, 16 chains                    55.2% / 84.7%, 16 chains
+scan-shift         all 16 chains after 1,611 shifts            all 16 chains
 four-state         control outputs known after reset           control outputs known after reset
-vt-share           SLVT 8.76% of 99,351 routed cells           SLVT 5.74% of 102,471 routed cells
-clock-report       FAIL: tree pin 69.0 ps (SS), limit 60 ps    tree pins 56.3 ps at worst (SS)
-spare-reach        every kind within 36.2 um, bound 40 um      every kind within 31.5 um, bound 40 um
+vt-share           SLVT 11.63% of 98,739 routed cells          SLVT 9.44% of 101,170 routed cells
+clock-report       tree pins 56.5 ps at worst (SS)             tree pins 55.6 ps at worst (SS)
+spare-reach        every kind within 35.2 um, bound 40 um      every kind within 31.4 um, bound 40 um
 check-grid         --                                          85,444 supply shapes equal
 detector-pick      the blocked pick reached (one lane)         --
+eco-overflow-case  --                                          the stage stopped before any change
 =================  ==========================================  ==========================================
 
-The main sign-off figures are given in the table below, with those of
-release 1.0 beside them.
+The main sign-off figures are given in the table below, beside those of
+release 1.0 and of the first candidate. The final's figures of 58fad3e come
+from its whole run, and the base's from its ``--release`` run.
 
-============================  ==============  ==============  ==============  ==============
-Figure                        Base 1.0        Base 1.1        Final 1.0       Final 1.1
-============================  ==============  ==============  ==============  ==============
-setup slack, SS               +17.1 ps        +8.0 ps         +19.6 ps        +12.8 ps
-hold slack, worst corner      +3.2 ps         +2.7 ps         +9.1 ps         +7.4 ps
-power at the workload         100.5 mW        101.0 mW        102.1 mW        102.3 mW
-static drop, worst rail       1.69%           1.58%           1.84%           1.71%
-coverage, lines / branches    100 / 99.5%     100 / 99.5%     100 / 99.6%     100 / 99.6%
-mutants caught                28 / 18         28 / 18         29 / 17         29 / 17
-synthesized cells             83,904          83,732          86,481          86,609
-placed cells                  95,924          99,351          99,421          102,471
-============================  ==============  ==============  ==============  ==============
+============================  ==========  ==========  ==========  ==========  ==========  ==========
+Figure                        Base 1.0    Base        Base 1.1    Final 1.0   Final       Final 1.1
+                                          c27eb79                             c27eb79
+============================  ==========  ==========  ==========  ==========  ==========  ==========
+setup slack, SS               +17.1 ps    +8.0 ps     +14.1 ps    +19.6 ps    +12.8 ps    +14.1 ps
+hold slack, worst corner      +3.2 ps     +2.7 ps     +3.8 ps     +9.1 ps     +7.4 ps     +7.7 ps
+power at the workload         100.5 mW    101.0 mW    102.9 mW    102.1 mW    102.3 mW    104.6 mW
+clock power                   --          10.7 mW     10.4 mW     --          11.0 mW     11.2 mW
+static drop, worst rail       1.69%       1.58%       1.80%       1.84%       1.71%       1.62%
+coverage, lines / branches    100/99.5%   100/99.5%   100/99.5%   100/99.6%   100/99.6%   100/99.6%
+mutants caught                28 / 18     28 / 18     28 / 18     29 / 17     29 / 17     29 / 17
+synthesized cells             83,904      83,732      83,732      86,481      86,609      86,609
+placed cells                  95,924      99,351      98,739      99,421      102,471     101,170
+============================  ==========  ==========  ==========  ==========  ==========  ==========
 
-The placed cells of 1.1 hold 1,472 spare cells and ties. The GDS files of
-both revisions had the same SHA-256 sums in this clone and in the working
-build of c27eb79 (base 0e736c81..., final e9e21bbb...), and so did the routed
-DEFs.
+The placed cells of 1.1 hold 1,472 spare cells and ties. The routed DEFs
+and GDS files of both revisions had the same SHA-256 sums in the clone and
+in the working build of 4304be7, made at seven and at eight threads (GDS:
+base 31643214..., final dab3f0a4...). The trial's results are in
+``runs/eco_trial.rst``.
 
-3 Not checked
+The bench took 32.6 s on the base and 38.9 s on the final revision,
+as sign-off timed them in these runs, on a loaded machine. The bench is
+also the power workload: its shortening (``runs/bench_time.rst``) took the
+workload from 78.1 to 71.3 us with less idle time, which accounts for the
+rise in power over c27eb79, while the clock trees' power changed by -0.3 mW
+on the base and +0.2 mW on the final revision. The base's power figure
+comes from the recorded run of its power check alone.
+
+3 Run release_1_1 (c27eb79, the first candidate)
+================================================
+
+The run was made in a fresh clone of commit c27eb79 in the same way. ``make
+signoff SIGNOFF_ARGS="--record -j 6"`` gave SIGNOFF PASS on both
+configurations, ``rxw`` with 29 checks passed and ``rxw_final`` with 30.
+The recorded figures were committed in d645e39. Every own check passed but
+the base's clock report (69.0 ps at SS against 60 ps). A first clean
+checkout of 5821d3f had been stopped earlier: its base sign-off was killed
+by the kernel for want of memory, and its floorplan check failed on the
+spares' supply pins (fixed in c27eb79).
+
+``signoff run --release`` was later run on both configurations in the same
+clone, side by side with six and five cores:
+
+    SIGNOFF PASS rxw: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS rxw_final: 31 passed; not applicable: antenna, levels, faults
+
+Commit c27eb79 was not released, since its base missed the clock report.
+
+4 Not checked
 =============
 
-The bench's run time in this run (44.9 s base, 52.6 s final, on a loaded
-machine) is that of the bench before its shortening, which landed after
-c27eb79 (``runs/bench_time.rst``). Sign-off's DRC ran on a sample of the
-windows in each run; further draws are recorded in the README.
+Sign-off's DRC ran on a sample of the windows in each run; further draws
+are recorded in the README. The draws of c27eb79's layouts do not apply to
+release 1.1's.

@@ -40,3 +40,7 @@ spares_tied_base,83732,cells,edge_rows,300.3x231.1,eco route (sign-off timing),3
 spares_tied_final,86609,cells,edge_rows,300.3x231.1,hold round (sign-off timing),13.8,0.0,6.7,0,,,3741,,,,spares.rst
 release_1_1_base,83732,cells,edge_rows,300.3x231.1,eco route (whole sign-off),8.0,0.0,2.7,0,0,15632,3896,,101.0,1.58,release_1_1.rst
 release_1_1_final,86609,cells,edge_rows,300.3x231.1,hold round (whole sign-off),12.8,0.0,7.4,0,0,16002,4576,,102.3,1.71,release_1_1.rst
+clock_distance_base,83732,cells,edge_rows,300.3x231.1,eco route (sign-off timing),14.1,0.0,3.8,0,,,3821,,,,base_clock_slew_1_1.rst
+clock_distance_final,86609,cells,edge_rows,300.3x231.1,hold round (sign-off timing),14.1,0.0,7.7,0,,,3742,,,,base_clock_slew_1_1.rst
+release_1_1b_base,83732,cells,edge_rows,300.3x231.1,eco route (release run),14.1,0.0,3.8,0,0,15556,3821,,102.9,1.80,release_1_1.rst
+release_1_1b_final,86609,cells,edge_rows,300.3x231.1,hold round (whole sign-off and release),14.1,0.0,7.7,0,0,15890,3742,,104.6,1.62,release_1_1.rst

@@ -51,20 +51,23 @@ spares_tied fixes the open clock pins of the 64 spare flip-flops, which the
 design review found (item E1), and adds a second XOR2, XNOR2 and AND2 and a
 free low tie to each cluster (items E5 and E8). spares_release is the
 release layout: the same clusters with every port placed where release 1.0
-put it, whose sign-off figures come from the whole runs of release_1_1.
+put it, whose sign-off figures come from the whole runs of release_1_1
+(c27eb79). Release 1.1 (58fad3e, run release_1_1b) places the same
+clusters in the same spots, since only its clock tree stage changed.
 
 3 Reach
 =======
 
-The project's spare-reach check on the routed layouts of spares_release gives
-the worst distance from a logic cell to a spare of each kind:
+The project's spare-reach check on the routed layouts of spares_release
+(c27eb79) and of release 1.1 (run release_1_1b) gives the worst distance
+from a logic cell to a spare of each kind:
 
-==========  ==========  ===========  ======
-Revision    Clusters    Spares       Worst
-==========  ==========  ===========  ======
-base        64          1,344        36.2 um
-final       64          1,344        31.5 um
-==========  ==========  ===========  ======
+==========  ==========  ===========  ===============  ===============
+Revision    Clusters    Spares       spares_release   release_1_1b
+==========  ==========  ===========  ===============  ===============
+base        64          1,344        36.2 um          35.2 um
+final       64          1,344        31.5 um          31.4 um
+==========  ==========  ===========  ===============  ===============
 
 The bound is the ECO stage's reach of 40 um. The farthest cells are buffers
 at the east edge. The check failed as it must on the layout with the XOR2
