@@ -41,6 +41,12 @@ set_dont_use $barred
 # The patch's cells are read back into logic and built anew from the
 # spare kinds alone; without a clock the build is for area.
 set_design_rules -same_polarity
+
+# A patch output fed straight from a patch input, or a constant, would
+# otherwise get a port buffer and take a BUFx2 spare. Assigns are kept
+# instead, and the stage makes them plain connections.
+set_port_buffer -none
+
 read_rtl -top eco_patch $patch_file
 synthesize -effort high
 
