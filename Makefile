@@ -212,7 +212,8 @@ ci:
 # and the sign-off command runs last whatever they gave. SIGNOFF_ARGS
 # passes options such as --record to it. make signoff does so for both
 # revisions side by side, with the final one on cores of its own, adds
-# the grid check, and then judges the metal-only ECO trial.
+# the grid check, and then judges the metal-only ECO trial and runs the
+# stage's cases.
 OWN_CHECKS := check-floorplan scan-shift four-state vt-share clock-report spare-reach
 
 signoff-revision: $(BUILD)/views/done
@@ -234,6 +235,9 @@ signoff:
 	$(MAKE) detector-pick || { echo "own check detector-pick failed"; status=1; }; \
 	$(MAKE) trial-signoff || { echo "the metal-only ECO trial failed"; status=1; }; \
 	$(MAKE) eco-overflow-case || { echo "own check eco-overflow-case failed"; status=1; }; \
+	$(MAKE) eco-assign-case || { echo "own check eco-assign-case failed"; status=1; }; \
+	$(MAKE) eco-tie-case || { echo "own check eco-tie-case failed"; status=1; }; \
+	$(MAKE) eco-port-case || { echo "own check eco-port-case failed"; status=1; }; \
 	exit $$status
 
 # The bench, its coverage and its mutants have a folder of their own, so
@@ -355,7 +359,8 @@ ECO_LIBERTY := $(foreach vt,LVT SLVT,$(LIB_FOLDER)/asap7sc7p5t_SEQ_$(vt)_SS_nldm
                        AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,$(LIB_FOLDER)/asap7sc7p5t_$(family).lib.gz)) \
                $(LIB_FOLDER)/fakeram_256x128.lib $(LIB_FOLDER)/fakeram7_256x32.lib
 
-.PHONY: eco-released eco-synth eco-diff eco-edit eco-route eco-gds eco-stage trial-signoff eco-overflow-case
+.PHONY: eco-released eco-synth eco-diff eco-edit eco-route eco-gds eco-stage trial-signoff eco-overflow-case \
+        eco-assign-case eco-tie-case eco-port-case
 
 # The released database is copied once, so that the stage and the
 # frozen check both start from it however the build moves on. Its GDS
@@ -401,11 +406,12 @@ $(ECO)/diff/logic.v: $(ECO)/synth/rxw.v scripts/eco_patch.py scripts/eco_logic.p
 
 # The patch is mapped onto the spare kinds and given spares. Where a
 # kind runs short within reach, the patch is mapped again without that
-# kind, up to four times; inverters, NAND2 and NOR2 are never given up.
-ECO_KEPT_KINDS := INVx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+# kind, up to four times. Inverters, NAND2, NOR2 and the buffer are never
+# given up, because mapping cannot do without them.
+ECO_KEPT_KINDS := INVx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L BUFx2_ASAP7_75t_L
 
 eco-edit: $(ECO)/edit/rxw.odb
-$(ECO)/edit/rxw.odb: $(ECO)/diff/logic.v flow/spare_cluster.txt flow/metal_eco.tcl flow/libraries.tcl
+$(ECO)/edit/rxw.odb: $(ECO)/diff/logic.v flow/spare_cluster.txt flow/metal_eco.tcl flow/libraries.tcl tools/eco_map.tcl
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp flow/spare_cluster.txt $(@D)/kinds.txt
 	for round in 1 2 3 4 5; do \
@@ -459,6 +465,77 @@ eco-overflow-case: final-sources
 	grep 'ECO STOP: patch cell .* needs a free' build/eco/overflow.log \
 	    || { tail -20 build/eco/overflow.log; echo "eco-overflow-case: the stage failed for another reason"; exit 1; }
 	@echo "eco-overflow-case: the stage stopped as it must"
+
+# The cases of single findings run in folders of their own. A case that
+# must pass is judged like the trial, by the trial's sign-off configuration
+# pointed at its folder: frozen base layers and equivalence to the
+# resynthesized RTL.
+ECO_CASE_CHECKS := lock,frozen,equiv
+
+define eco_case_signoff
+	signoff run signoff/rxw_trial.toml -D eco=$(ECO) --only $(ECO_CASE_CHECKS) --out $(ECO_SIGNOFF) \
+	    > $(ECO)/signoff.log 2>&1 || { tail -20 $(ECO)/signoff.log; echo "$@: sign-off failed"; exit 1; }
+	grep -E '^(PASS|FAIL|ERROR)' $(ECO)/signoff.log
+	for check in frozen equiv; do grep -q "^PASS  $$check " $(ECO)/signoff.log || { echo "$@: $$check did not pass"; exit 1; }; done
+endef
+
+# A changed point fed by an existing signal must reach the layout as a
+# plain connection: every patch output is an assign of a patch input,
+# and no spare is used.
+eco-assign-case: ECO = build/eco/assign
+eco-assign-case: ECO_PATCH = tests/cases/eco_assign.patch
+eco-assign-case: ECO_SIGNOFF = build/signoff/eco_assign
+eco-assign-case: final-sources
+	mkdir -p $(ECO)
+	$(MAKE) eco-stage ECO=$(ECO) ECO_PATCH=$(ECO_PATCH) > $(ECO)/stage.log 2>&1 \
+	    || { tail -20 $(ECO)/stage.log; echo "$@: the stage failed"; exit 1; }
+	test -s $(ECO)/finish/rxw.gds
+	outputs=$$(awk '$$1 == "output" {print $$2}' $(ECO)/diff/ports.txt | sort -u | wc -l); \
+	connections=$$(grep -cE '^ *assign out_[0-9]+ = in_[0-9]+;' $(ECO)/diff/mapped.v); \
+	grep '^eco: patch of' $(ECO)/edit/eco.log; \
+	if [ $$connections -eq 0 ] || [ $$connections -ne $$outputs ] \
+	    || ! grep -q "^eco: patch of 0 cells, $$connections plain connections" $(ECO)/edit/eco.log; then \
+	    echo "$@: $$connections plain connections for $$outputs patch outputs"; exit 1; \
+	fi
+	$(eco_case_signoff)
+	@echo "$@: the plain connections reached the layout, which equals the changed RTL"
+
+# A constant of the patch must take a free spare low tie, whose net in
+# the routed layout carries every changed pin. The check looks at the
+# nets because the sign-off proof holds scan_en at 0, where the changed
+# test enables read 0 before and after.
+eco-tie-case: ECO = build/eco/tie
+eco-tie-case: ECO_PATCH = tests/cases/eco_tie.patch
+eco-tie-case: ECO_SIGNOFF = build/signoff/eco_tie
+eco-tie-case: final-sources
+	mkdir -p $(ECO)
+	$(MAKE) eco-stage ECO=$(ECO) ECO_PATCH=$(ECO_PATCH) > $(ECO)/stage.log 2>&1 \
+	    || { tail -20 $(ECO)/stage.log; echo "$@: the stage failed"; exit 1; }
+	test -s $(ECO)/finish/rxw.gds
+	tie=$$(awk '/^spare_[0-9]+_tielo[0-9]+ +TIELOx1_ASAP7_75t_L / {print $$1; exit}' $(ECO)/edit/spares_used.txt); \
+	test -n "$$tie" || { cat $(ECO)/edit/spares_used.txt; echo "$@: no spare low tie was used"; exit 1; }; \
+	grep -m 1 -F "( $$tie L )" $(ECO)/finish/rxw.def > $(ECO)/tie_net.txt || { echo "$@: $$tie drives no net"; exit 1; }; \
+	cut -c1-200 $(ECO)/tie_net.txt; \
+	awk -F'\t' '$$1 == "output" {print $$4, $$5}' $(ECO)/diff/ports.txt | sed 's/\[/\\[/g; s/\]/\\]/g' | \
+	while read -r name pin; do \
+	    grep -qF "( $$name $$pin )" $(ECO)/tie_net.txt || { echo "$@: $$name $$pin is not on the net of $$tie"; exit 1; }; \
+	done
+	$(eco_case_signoff)
+	@echo "$@: the constant took a spare low tie, and the layout equals the changed RTL"
+
+# A patch that reads test_mode, the one input port without a port buffer
+# of its own, must stop the stage before it changes anything.
+eco-port-case: ECO = build/eco/port
+eco-port-case: ECO_PATCH = tests/cases/eco_port.patch
+eco-port-case: final-sources
+	rm -rf $(ECO)/edit
+	mkdir -p $(ECO)
+	if $(MAKE) eco-edit ECO=$(ECO) ECO_PATCH=$(ECO_PATCH) > $(ECO)/stage.log 2>&1; then \
+	    echo "$@: the stage took the change"; exit 1; \
+	fi
+	grep 'ECO STOP: input port test_mode has no port buffer of its own' $(ECO)/stage.log \
+	    || { tail -20 $(ECO)/stage.log; echo "$@: the stage failed for another reason"; exit 1; }
+	@echo "$@: the stage stopped as it must"
 
 # --------------------------------------------------------------------
 # Project checks

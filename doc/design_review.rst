@@ -366,13 +366,13 @@ cases are the stage's runs on the patches of ``tests/cases``
      - medium
      - Assignments pass through to the mapped patch and become plain
        connections.
-     - not covered by a committed case
+     - case ``eco_assign`` (``make eco-assign-case``)
    * - E8
      - No spare gives logic 0, so a patch with a constant or a lowered tie
        stops.
      - medium
      - Each cluster holds a free low tie.
-     - not covered by a committed case
+     - case ``eco_tie`` (``make eco-tie-case``)
    * - E9
      - The metal revision's code after a change, and the ID then read, were
        not specified.
@@ -414,7 +414,7 @@ cases are the stage's runs on the patches of ``tests/cases``
      - A patch could load an input port that has no port buffer.
      - low
      - The stage stops on such a port.
-     - not covered by a committed case
+     - case ``eco_port`` (``make eco-port-case``)
    * - E15
      - The released copy was not compared with the release.
      - low

@@ -73,7 +73,7 @@ proc port_net {name} {
     }
     set net   [$bterm getNet]
     set loads [$net getITerms]
-    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         return [[[lindex $loads 0] getInst] findITerm Y] getNet]
     }
     eco_stop "input port $name has no port buffer of its own, and the patch would load the pin directly"

@@ -134,3 +134,104 @@ netlist that layout repair had put behind an inverter of its own, so that
 it computed the opposite value in the layout. Reuse is now limited to cells
 whose inputs the layout still takes from the same drivers (design review
 item E4).
+
+7 Cases of single findings
+==========================
+
+Three further patches of ``tests/cases`` each exercise one finding of the
+design review (items E7, E8 and E14). Each was run by its make target in a
+folder of its own, on a copy of the final revision's release 1.1 layout
+whose GDS the stage found equal to the manifest's, in the checkout of
+787dd7e with the changes that this section describes. The cases that must
+pass were judged by the trial's configuration with lock, frozen and equiv
+only. Routing, DRC, LVS and the timing checks were not run on them. The
+results are given in the table below. The low-tie case's run time is that of
+a second run in its folder, which copied no released layout.
+
+==============================  =====================  =====================  ==============
+Item                            eco_assign (E7)        eco_tie (E8)           eco_port (E14)
+==============================  =====================  =====================  ==============
+changed points                  64 registers           2 clock gates          70 clock gates
+patch                           64 plain connections   1 TIELOx1              1 OR2x2
+spares used                     none                   1 TIELOx1 at 17.0 um   none, stopped
+pins rewired                    64 register inputs     2 test enables         --
+nets touched, and rerouted      128, and 4             3, and 6               --
+setup WNS of the stage, ps      15.6 before and after  15.6, then 15.5        --
+hold WNS of the stage, ps       8.3 before and after   8.3 before and after   --
+fill cells                      33,250 before, after   33,250 before, after   --
+sign-off lock, frozen, equiv    passed                 passed                 not run
+run time of the target          367 s                  435 s                  78 s
+==============================  =====================  =====================  ==============
+
+7.1 Plain connection
+--------------------
+
+``eco_assign.patch`` lets the weight read register of each lane's window
+engine load on every cycle, without its enable, because the streams and the
+register port take it only in the cycle after their own access. Each of its
+64 bits is then fed straight by an output of the lane's weight memory. The
+difference step found exactly these 64 registers changed, and the patch held
+no cell. In the first run synthesis mapped each plain connection onto a
+buffer. The stage asked for 64 BUFx2 spares, the region ran short of them,
+and the mapping without BUFx2 then failed, since synthesis needs a buffer.
+Synthesis of the patch now writes an assign in place of such a buffer
+(``tools/eco_map.tcl``), and BUFx2 is kept among the kinds that are never
+given up. The trial's patch maps to the same netlist, byte for byte, with and
+without the change. The run's result lines::
+
+    eco: patch of 0 cells, 64 plain connections
+    PASS  equiv        6 of 6 items passed, 153 s
+    PASS  frozen       9 of 9 items passed, 195 s
+
+The frozen check counted 132 nets rerouted and no cell added, removed, moved
+or resized.
+
+7.2 Spare low tie
+-----------------
+
+``eco_tie.patch`` ties the test enable of each lane's weight-memory clock
+gate low, so that scan shift never clocks the weight memory and a scan test
+leaves the programmed weights in place. The two gates' test-enable pins
+became constant 0, and the patch held one TIELOx1, which the stage placed on
+``spare_031_tielo0``, 17.0 um from the mean of the two pins. The pins stand
+72 um apart, and one tie serves both, since the stage gives all points of
+one constant a single tie. The check of the tie's net was added after that
+run, and the target was run once more with the stage's outputs unchanged
+(219 s), which gave the lines below. The routed net of the tie carries both
+pins::
+
+    - eco_out_0 ( spare_031_tielo0 L ) ( g_lane\[0\].u_forward.u_weight.u_gate.u_icg SE )
+      ( g_lane\[1\].u_forward.u_weight.u_gate.u_icg SE ) + USE SIGNAL
+    PASS  equiv        6 of 6 items passed, 165 s
+    PASS  frozen       9 of 9 items passed, 211 s
+
+The proof holds ``scan_en`` at 0, where both test enables read 0 before and
+after the change, so it cannot see this change. The target therefore also
+checks that every changed pin is on the tie's net in the routed layout. The
+frozen check counted one cell added and 9 nets rerouted. What the added cell
+stands for was not traced.
+
+A first form of the case took the top bit of ``fi_exp`` as 0. The stage ran
+to a GDS with a spare low tie (14.7 um), but sign-off's equivalence failed.
+Synthesis removed the eight launch and select registers of that bit, which
+had no loads left, while the layout keeps them, and the next states of the
+six launch registers were left undecided::
+
+    ERROR equiv        5 of 6 items passed, 193 s
+            error registers: 6 of 19004 registers' next states are undecided: g_lane[0].u_forward.
+            u_window.g_stream[0].u_stream.launch_exponent[3], ...
+
+A change that leaves registers without loads therefore cannot pass the
+trial's sign-off as the stage stands. This is not mended.
+
+7.3 Input port without a port buffer
+------------------------------------
+
+``eco_port.patch`` holds every clock gate open in test mode as well as in
+shift, so that a capture cycle clocks every register. One OR2 of ``scan_en``
+and ``test_mode`` then drives the test enables of the 70 clock gates. In the
+first run the stage failed with a script error in its port lookup, where a
+bracket was missing, and any patch that reads an input port would have met
+it. With the bracket in place the stage stopped before any change::
+
+    ECO STOP: input port test_mode has no port buffer of its own, and the patch would load the pin directly

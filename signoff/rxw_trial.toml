@@ -11,10 +11,15 @@ include = "signoff/rxw_final.limits.toml"
 name    = "rxw_trial"
 design  = "eco/trial/design.json"
 
+# The trial's build folder. A case of the stage is judged in its own
+# with -D eco=FOLDER.
+[vars]
+eco = "build/eco/trial"
+
 [files]
-synth = "build/eco/trial/synth/rxw.v"
-def   = "build/eco/trial/finish/rxw.def"
-gds   = "build/eco/trial/finish/rxw.gds"
+synth = "$eco/synth/rxw.v"
+def   = "$eco/finish/rxw.def"
+gds   = "$eco/finish/rxw.gds"
 
 # ------------------------------------------------------------------
 # Frozen from the released layout
@@ -24,7 +29,7 @@ gds   = "build/eco/trial/finish/rxw.gds"
 # the chip's interface as released. M8 and M9 with their vias carry the
 # chip grid and stay as they are.
 [frozen]
-start  = "build/eco/trial/released/rxw.def"
+start  = "$eco/released/rxw.def"
 keep   = ["base_layers", "pins", "pin_order", "ports", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 reason = "a change after the base layers are fixed may alter only the metal layers"
