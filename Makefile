@@ -270,7 +270,7 @@ FINAL_MAKE     = VIEW_REVISION=final FLOORPLAN_START=$(FINAL_FLOW)/start FLOORPL
                  FLOORPLAN_SCRIPT=eco/final/floorplan.tcl FINISH_FROM=hold \
                  FLOORPLAN_INPUTS="eco/final/floorplan.tcl $(FINAL_FLOW)/start/rxw.odb"
 FINAL_STAGES  := synth floorplan place groute cts route eco finish early check-floorplan equivalence \
-                 views update-views picture scan-shift four-state vt-share clock-report spare-reach signoff-revision
+                 views update-views picture scan-shift four-state vt-share clock-report spare-reach drc-die signoff-revision
 
 .PHONY: final-sources final-start final-test final-test-ci check-grid $(addprefix final-,$(FINAL_STAGES))
 
@@ -551,7 +551,7 @@ MACRO_MODELS := models/fakeram_256x128.v models/fakeram7_256x32.v
 SCAN_FILES    = $(CELL_MODELS) $(MACRO_MODELS) $(1) scripts/scan_shift_tb.sv
 CLOCK_RUN     = CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=constraints/rxw_func.sdc openroad -no_init -exit scripts/clock_report.tcl
 
-.PHONY: scan-shift four-state vt-share clock-report spare-reach
+.PHONY: scan-shift four-state vt-share clock-report spare-reach drc-die
 
 $(CELL_MODELS): scripts/scan_cells.tcl
 	mkdir -p $(@D)
@@ -624,6 +624,40 @@ spare-reach: $(BUILD)/finish/rxw.gds
 	fi
 	grep -m 3 '^FAIL' $(CHECKS)/spare_reach_case.txt
 	@echo "spare-reach: the case failed as it must"
+
+# --------------------------------------------------------------------
+# Whole-die DRC
+# --------------------------------------------------------------------
+
+# Sign-off's deck runs on a weighted draw of a fifth of the die's
+# windows, and further seeds keep returning the windows with many wires.
+# The flow's own deck therefore runs on the whole GDS, in its stock
+# hierarchical mode. A marker of a rule that sign-off's run of the same
+# layout did not list as a stock marker fails. The case of an M3 wire
+# 10 nm wide must fail first.
+DRC_DECK    := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+DRC_THREADS ?= 4
+DRC_STOCK   ?= build/signoff/$(basename $(notdir $(CONFIG)))/drc/violations.txt
+
+drc-die: $(BUILD)/finish/rxw.gds
+	rm -rf $(CHECKS)/drc_die && mkdir -p $(CHECKS)/drc_die
+	sed 's/^threads(8)/threads($(DRC_THREADS))/' $(DRC_DECK) > $(CHECKS)/drc_die/deck.lydrc
+	grep -q '^threads($(DRC_THREADS))' $(CHECKS)/drc_die/deck.lydrc || { echo "drc-die: the deck sets no thread count"; exit 1; }
+	klayout -zz -rd gds=$(CHECKS)/drc_die/case.gds -r tests/cases/drc_die_narrow_m3.py
+	klayout -b -r $(CHECKS)/drc_die/deck.lydrc -rd in_gds=$(abspath $(CHECKS)/drc_die/case.gds) \
+	    -rd report_file=$(abspath $(CHECKS)/drc_die/case.lyrdb) > $(CHECKS)/drc_die/case.log 2>&1 \
+	    || { tail -5 $(CHECKS)/drc_die/case.log; exit 1; }
+	if python3 scripts/drc_die.py $(CHECKS)/drc_die/case.lyrdb --stock $(DRC_STOCK) > $(CHECKS)/drc_die/case.txt; then \
+	    echo "drc-die: the case passed"; exit 1; \
+	fi
+	grep '^FAIL  markers' $(CHECKS)/drc_die/case.txt || { cat $(CHECKS)/drc_die/case.txt; exit 1; }
+	@echo "drc-die: the case failed as it must"
+	klayout -b -r $(CHECKS)/drc_die/deck.lydrc -rd in_gds=$(abspath $<) \
+	    -rd report_file=$(abspath $(CHECKS)/drc_die/rxw.lyrdb) > $(CHECKS)/drc_die/deck.log 2>&1 \
+	    || { tail -5 $(CHECKS)/drc_die/deck.log; exit 1; }
+	python3 scripts/drc_die.py $(CHECKS)/drc_die/rxw.lyrdb --stock $(DRC_STOCK) > $(CHECKS)/drc_die/summary.txt \
+	    || { cat $(CHECKS)/drc_die/summary.txt; exit 1; }
+	cat $(CHECKS)/drc_die/summary.txt
 
 # The detector's blocked pick is reachable: a model check of one lane
 # must find a return sequence that makes it act, and must not find one
