@@ -79,7 +79,8 @@ eco-overflow-case  --                                          the stage stopped
 
 The main sign-off figures are given in the table below, beside those of
 release 1.0 and of the first candidate. The final's figures of 58fad3e come
-from its whole run, and the base's from its ``--release`` run.
+from its whole run, and the base's from its ``--release`` run, which its
+whole run of release_1_1c repeated (section 3).
 
 ============================  ==========  ==========  ==========  ==========  ==========  ==========
 Figure                        Base 1.0    Base        Base 1.1    Final 1.0   Final       Final 1.1
@@ -110,7 +111,44 @@ rise in power over c27eb79, while the clock trees' power changed by -0.3 mW
 on the base and +0.2 mW on the final revision. The base's power figure
 comes from the recorded run of its power check alone.
 
-3 Run release_1_1 (c27eb79, the first candidate)
+3 Run release_1_1c (58fad3e, make signoff again)
+================================================
+
+``make signoff SIGNOFF_ARGS="--record -j 6"`` was run once more in the clone
+of release_1_1b, with an empty home folder, so that the base's whole recorded
+run would come from the release commit. The build was up to date, so make
+rebuilt nothing, and every own check, both whole recorded sign-off runs, the
+grid check, the detector-pick check, the trial's sign-off and the overflow
+case ran again. Two sign-off runs were on the machine at a time.
+
+The first attempt was spoiled when the disk filled at about 11:30 from
+stopped DRC draws (``runs/drc_die.rst``). Ten checks of the base's run and
+seven of the final's ended in errors or failures, and it was stopped. The
+second attempt ran from 11:38 to 13:15 with the environment cut down to the
+home folder, the search path, the locale and the Python path. That left out
+the machine's ``FLOW_HOME``, which the floorplan check and the clock report
+read, and both failed on each revision for that reason alone. The results
+of the second attempt are given below::
+
+    SIGNOFF PASS rxw: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS rxw_final: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PARTIAL rxw_trial (not signed off): 13 passed; not applicable: antenna
+    FAIL  supply shapes: 1 of 85444 missing, 1 added        (check-grid's moved strap, as it must)
+    check-grid: the moved strap failed as it must
+    eco-overflow-case: the stage stopped as it must
+
+Every other own check passed on both revisions, and each one's broken case
+failed as it must. The floorplan check and the clock report of both
+revisions were then run in the same clone with the machine's environment
+and an empty home folder, and passed, with their broken cases failing as
+they must. The base's clock report read 56.5 ps at worst on a tree pin at
+SS, as in release_1_1b. The base's and the final's recorded figures in
+``runs/signoff.csv`` now both come from whole runs of 58fad3e. The final's
+equal those of release_1_1b, and the base's equal those of its
+``--release`` run of release_1_1b (setup +14.1 ps, hold +3.8 ps, power
+102.9 mW, cell area 15,555.8 um2).
+
+4 Run release_1_1 (c27eb79, the first candidate)
 ================================================
 
 The run was made in a fresh clone of commit c27eb79 in the same way. ``make
@@ -130,9 +168,9 @@ clone, side by side with six and five cores:
 
 Commit c27eb79 was not released, since its base missed the clock report.
 
-4 Not checked
+5 Not checked
 =============
 
-Sign-off's DRC ran on a sample of the windows in each run; further draws
-are recorded in the README. The draws of c27eb79's layouts do not apply to
-release 1.1's.
+Sign-off's DRC ran on a sample of the windows in each run. Further draws and
+the own DRC of the whole die are recorded in ``runs/drc_die.rst``. The
+draws of c27eb79's layouts do not apply to release 1.1's.

@@ -2,19 +2,19 @@ name,figure,value
 rxw,bench_ingress_per_cycle,1
 rxw,bench_return_per_cycle,1
 rxw,bench_start_latency_cycles,6
-rxw,cell_area_um2,15632.4
+rxw,cell_area_um2,15555.8
 rxw,core_area_um2,68200
 rxw,die_area_um2,70569.1
 rxw,excepted_endpoints,360
 rxw,exceptions,11
-rxw,hold_slack_ns,0.002689
+rxw,hold_slack_ns,0.003766
 rxw,max_delays_ns,10.6782
 rxw,period_ns,0.67817
 rxw,power_mw,102.854
-rxw,setup_slack_ns,0.008007
+rxw,setup_slack_ns,0.014103
 rxw,synth_cells,83732
 rxw,timed_endpoints,84324
-rxw,wire_length_um,945387
+rxw,wire_length_um,936120
 rxw_final,bench_ingress_per_cycle,1
 rxw_final,bench_return_per_cycle,1
 rxw_final,bench_start_latency_cycles,6
