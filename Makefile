@@ -636,32 +636,52 @@ spare-reach: $(BUILD)/finish/rxw.gds
 # layout did not list as a stock marker fails. The case of an M3 wire
 # 10 nm wide must fail first.
 #
+# Most of the deck's steps run on one core, and a few take half an hour
+# or more over the whole die, so its rules are dealt out to DRC_PARTS
+# copies that run side by side. Each copy keeps every layer definition.
+#
 # The latch-up rule is left out. Its 30 um sizing of every device over
 # the whole die ran for 45 minutes on one core without ending. Taps
 # stand at most 49.9 um apart in every row and at both row ends, so no
 # device lies more than 25 um from one, within the rule's 30 um.
 DRC_DECK    := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
-DRC_THREADS ?= 4
+DRC_PARTS   ?= 6
 DRC_STOCK   ?= build/signoff/$(basename $(notdir $(CONFIG)))/drc/violations.txt
+DRC_PART_NUMBERS = $(shell seq 0 $$(( $(DRC_PARTS) - 1 )))
+
+# Runs every part of the deck on GDS $(1), reports in $(CHECKS)/drc_die/$(2)_PART.lyrdb
+define drc_parts
+for part in $(DRC_PART_NUMBERS); do \
+    klayout -b -r $(CHECKS)/drc_die/deck_$$part.lydrc -rd in_gds=$(abspath $(1)) \
+        -rd report_file=$(abspath $(CHECKS)/drc_die/$(2)_$$part.lyrdb) > $(CHECKS)/drc_die/$(2)_$$part.log 2>&1 & \
+done; \
+status=0; for part in $(DRC_PART_NUMBERS); do wait -n || status=1; done; \
+for part in $(DRC_PART_NUMBERS); do test -s $(CHECKS)/drc_die/$(2)_$$part.lyrdb \
+    || { tail -5 $(CHECKS)/drc_die/$(2)_$$part.log; status=1; }; done; \
+exit $$status
+endef
 
 drc-die: $(BUILD)/finish/rxw.gds
 	rm -rf $(CHECKS)/drc_die && mkdir -p $(CHECKS)/drc_die
 	test $$(grep -c 'output("ACTIVE.LUP.1"' $(DRC_DECK)) -eq 2 || { echo "drc-die: the deck's latch-up rule has changed"; exit 1; }
-	sed -e 's/^threads(8)/threads($(DRC_THREADS))/' -e '/output("ACTIVE.LUP.1"/d' $(DRC_DECK) > $(CHECKS)/drc_die/deck.lydrc
-	grep -q '^threads($(DRC_THREADS))' $(CHECKS)/drc_die/deck.lydrc || { echo "drc-die: the deck sets no thread count"; exit 1; }
+	sed -e 's/^threads(8)/threads(1)/' -e '/output("ACTIVE.LUP.1"/d' $(DRC_DECK) > $(CHECKS)/drc_die/deck.lydrc
+	grep -q '^threads(1)' $(CHECKS)/drc_die/deck.lydrc || { echo "drc-die: the deck sets no thread count"; exit 1; }
+	for part in $(DRC_PART_NUMBERS); do \
+	    awk -v parts=$(DRC_PARTS) -v part=$$part '/^if OFFGRID/ {tail = 1} !tail && /output\(/ && rule++ % parts != part {next} {print}' \
+	        $(CHECKS)/drc_die/deck.lydrc > $(CHECKS)/drc_die/deck_$$part.lydrc; \
+	done
+	whole=$$(sed '/^if OFFGRID/,$$d' $(CHECKS)/drc_die/deck.lydrc | grep -c 'output('); \
+	dealt=$$(for part in $(DRC_PART_NUMBERS); do sed '/^if OFFGRID/,$$d' $(CHECKS)/drc_die/deck_$$part.lydrc; done | grep -c 'output('); \
+	test $$whole -eq $$dealt || { echo "drc-die: $$dealt of $$whole rules dealt to the parts"; exit 1; }
 	klayout -zz -rd gds=$(CHECKS)/drc_die/case.gds -r tests/cases/drc_die_narrow_m3.py
-	klayout -b -r $(CHECKS)/drc_die/deck.lydrc -rd in_gds=$(abspath $(CHECKS)/drc_die/case.gds) \
-	    -rd report_file=$(abspath $(CHECKS)/drc_die/case.lyrdb) > $(CHECKS)/drc_die/case.log 2>&1 \
-	    || { tail -5 $(CHECKS)/drc_die/case.log; exit 1; }
-	if python3 scripts/drc_die.py $(CHECKS)/drc_die/case.lyrdb --stock $(DRC_STOCK) > $(CHECKS)/drc_die/case.txt; then \
+	$(call drc_parts,$(CHECKS)/drc_die/case.gds,case)
+	if python3 scripts/drc_die.py $(CHECKS)/drc_die/case_*.lyrdb --stock $(DRC_STOCK) > $(CHECKS)/drc_die/case.txt; then \
 	    echo "drc-die: the case passed"; exit 1; \
 	fi
 	grep '^FAIL  markers' $(CHECKS)/drc_die/case.txt || { cat $(CHECKS)/drc_die/case.txt; exit 1; }
 	@echo "drc-die: the case failed as it must"
-	klayout -b -r $(CHECKS)/drc_die/deck.lydrc -rd in_gds=$(abspath $<) \
-	    -rd report_file=$(abspath $(CHECKS)/drc_die/rxw.lyrdb) > $(CHECKS)/drc_die/deck.log 2>&1 \
-	    || { tail -5 $(CHECKS)/drc_die/deck.log; exit 1; }
-	python3 scripts/drc_die.py $(CHECKS)/drc_die/rxw.lyrdb --stock $(DRC_STOCK) > $(CHECKS)/drc_die/summary.txt \
+	$(call drc_parts,$<,rxw)
+	python3 scripts/drc_die.py $(CHECKS)/drc_die/rxw_*.lyrdb --stock $(DRC_STOCK) > $(CHECKS)/drc_die/summary.txt \
 	    || { cat $(CHECKS)/drc_die/summary.txt; exit 1; }
 	cat $(CHECKS)/drc_die/summary.txt
 

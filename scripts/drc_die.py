@@ -2,7 +2,8 @@
 # drc_die.py   Marker classes of a whole-die DRC run
 # ====================================================================
 
-# Usage: python3 scripts/drc_die.py REPORT.lyrdb --stock VIOLATIONS.txt [...]
+# Usage: python3 scripts/drc_die.py REPORT.lyrdb [...] --stock VIOLATIONS.txt [...]
+# The reports are those of the parts of one run.
 # Each --stock file is the marker list of a sign-off DRC run of the same
 # layout. Every rule that it lists is one that stock blocks break too,
 # since that run passed. A marker of any other rule fails.
@@ -29,7 +30,7 @@ def rule_of(name, description):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("report")
+    parser.add_argument("reports", nargs="+")
     parser.add_argument("--stock", nargs="+", required=True)
     args = parser.parse_args()
 
@@ -44,26 +45,27 @@ def main():
     if not stock:
         raise SystemExit("drc_die: the sign-off marker lists name no rule")
 
-    classes = {}
     counts = collections.Counter()
-    rules = 0
-    for event, element in ElementTree.iterparse(args.report, events=("end",)):
-        if element.tag == "category" and element.find("name") is not None:
-            name = element.findtext("name")
-            classes[f"'{name}'"] = rule_of(name, element.findtext("description") or "")
-            classes[name] = classes[f"'{name}'"]
-            rules += 1
-        elif element.tag == "item":
-            category = element.findtext("category")
-            if category not in classes:
-                raise SystemExit(f"drc_die: marker of unknown class {category!r}")
-            counts[classes[category]] += 1
-            element.clear()
-    if rules == 0:
-        raise SystemExit(f"drc_die: {args.report} holds no rule classes")
+    rules = set()
+    for report in args.reports:
+        classes = {}
+        for event, element in ElementTree.iterparse(report, events=("end",)):
+            if element.tag == "category" and element.find("name") is not None:
+                name = element.findtext("name")
+                classes[f"'{name}'"] = rule_of(name, element.findtext("description") or "")
+                classes[name] = classes[f"'{name}'"]
+                rules.add(classes[name])
+            elif element.tag == "item":
+                category = element.findtext("category")
+                if category not in classes:
+                    raise SystemExit(f"drc_die: marker of unknown class {category!r} in {report}")
+                counts[classes[category]] += 1
+                element.clear()
+        if not classes:
+            raise SystemExit(f"drc_die: {report} holds no rule classes")
 
     new = sorted(rule for rule in counts if rule not in stock)
-    print(f"rules run {rules}, markers {sum(counts.values())} in {len(counts)} rules")
+    print(f"reports {len(args.reports)}, rules run {len(rules)}, markers {sum(counts.values())} in {len(counts)} rules")
     for rule, count in sorted(counts.items()):
         status = "stock" if rule in stock else "FAIL "
         print(f"{status}  {rule:<16} {count:>8}")
