@@ -44,3 +44,5 @@ clock_distance_base,83732,cells,edge_rows,300.3x231.1,eco route (sign-off timing
 clock_distance_final,86609,cells,edge_rows,300.3x231.1,hold round (sign-off timing),14.1,0.0,7.7,0,,,3742,,,,base_clock_slew_1_1.rst
 release_1_1b_base,83732,cells,edge_rows,300.3x231.1,eco route (release run),14.1,0.0,3.8,0,0,15556,3821,,102.9,1.80,release_1_1.rst
 release_1_1b_final,86609,cells,edge_rows,300.3x231.1,hold round (whole sign-off and release),14.1,0.0,7.7,0,0,15890,3742,,104.6,1.62,release_1_1.rst
+release_1_1c_base,83732,cells,edge_rows,300.3x231.1,eco route (whole recorded sign-off),14.1,0.0,3.8,0,0,15556,3821,,102.9,1.80,release_1_1.rst
+release_1_1c_final,86609,cells,edge_rows,300.3x231.1,hold round (whole recorded sign-off),14.1,0.0,7.7,0,0,15890,3742,,104.6,1.62,release_1_1.rst
