@@ -104,11 +104,16 @@ without the latch-up rule       1         12:52, both             GCUT.GATE.EX.1
 without the latch-up rule       6         13:58, both             final at 19 minutes for
                                                                   memory; base at 34 minutes
 metal and via rules             4         14:35, both             M2 rules at 35 minutes,
-                                                                  still running
+                                                                  3 to 5 of 38 rules a copy
 ==============================  ========  ======================  =========================
 
 The first run by hand was of the same deck as the target's first form,
-and was started again through the target.
+and was started again through the target. The metal and via form spent 6
+minutes on the layer definitions and about 9 minutes on each M1 rule, and
+was stopped at 15:10 so that continuous integration could run on the
+machine. At that pace a copy of four needs two hours or more. The next run
+of ``make drc-die`` should have the machine to itself, with more copies if
+memory allows (about 4 GB each).
 
 4 Failures along the way
 ========================
