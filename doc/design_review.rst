@@ -432,3 +432,45 @@ cases are the stage's runs on the patches of ``tests/cases``
      - low
      - Not changed.
      - open
+
+The cases of single findings (``eco_assign``, ``eco_tie``, ``eco_port``)
+found the further defects listed in the table below when they were first
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E18
+     - The port lookup of the stage lacked a bracket, so any patch that reads
+       an input port failed with a script error, and the fix of E14 was
+       never reached.
+     - medium
+     - The bracket is in place.
+     - case ``eco_port`` (``make eco-port-case``)
+   * - E19
+     - Synthesis of the patch mapped each plain connection onto a buffer, so
+       a change of 64 straight connections asked for 64 BUFx2 spares and
+       stopped.
+     - medium
+     - The patch's synthesis keeps assigns, and BUFx2 is never given up.
+     - case ``eco_assign`` (``make eco-assign-case``)
+   * - E20
+     - A change that leaves released registers without loads fails the
+       trial's sign-off equivalence, since synthesis removes them and the
+       layout keeps them (a first form of the low-tie case).
+     - medium
+     - Not changed.
+     - open
+   * - E21
+     - The low-tie case's proof holds ``scan_en`` at 0, where the changed
+       test enables read 0 before and after, so it cannot see the change.
+     - low
+     - The case's target checks that every changed pin is on the tie's
+       routed net.
+     - case ``eco_tie`` (``make eco-tie-case``)
