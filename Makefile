@@ -631,22 +631,26 @@ spare-reach: $(BUILD)/finish/rxw.gds
 
 # Sign-off's deck runs on a weighted draw of a fifth of the die's
 # windows, and further seeds keep returning the windows with many wires.
-# The flow's own deck therefore runs on the whole GDS, in its stock
-# hierarchical mode. A marker of a rule that sign-off's run of the same
-# layout did not list as a stock marker fails. The case of an M3 wire
-# 10 nm wide must fail first.
-#
-# Most of the deck's steps run on one core, so its rules are dealt out to
-# DRC_PARTS copies that run side by side. Each copy keeps every layer
-# definition.
+# The flow's own deck therefore runs on the whole GDS. A marker of a rule
+# that sign-off's run of the same layout did not list as a stock marker
+# fails. The case of an M3 wire 10 nm wide must fail first.
 #
 # Only the metal and via rules of M1 to M9 and V1 to V9 run. The rules of
 # the layers below stay with sign-off's draws: those layers are drawn in
 # the kit's cells alone, which sign-off's LVS holds to the library's
 # layouts, and over the whole die single rules of theirs ran for half an
 # hour and more on one core without ending.
+#
+# The deck runs flat in tiles of DRC_TILE um with the deck's own 1 um
+# border, on DRC_THREADS threads. In its stock hierarchical mode most
+# steps run on one core, and a single M1 spacing rule took 15 minutes.
+# Every metal and via rule looks at most 1 um beyond a shape, so the
+# border holds each rule's whole context. DRC_PARTS copies can share the
+# rules out, each with every layer definition.
 DRC_DECK    := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
-DRC_PARTS   ?= 6
+DRC_PARTS   ?= 1
+DRC_THREADS ?= 7
+DRC_TILE    ?= 40
 DRC_STOCK   ?= build/signoff/$(basename $(notdir $(CONFIG)))/drc/violations.txt
 DRC_PART_NUMBERS = $(shell seq 0 $$(( $(DRC_PARTS) - 1 )))
 
@@ -664,9 +668,13 @@ endef
 
 drc-die: $(BUILD)/finish/rxw.gds
 	rm -rf $(CHECKS)/drc_die && mkdir -p $(CHECKS)/drc_die
-	sed -e 's/^threads(8)/threads(1)/' $(DRC_DECK) | awk '/^if OFFGRID/ {tail = 1} \
+	sed -e 's/^threads(8)/threads($(DRC_THREADS))/' -e 's/^tiles(1000.um)/tiles($(DRC_TILE).um)/' -e '/^deep\r\?$$/d' $(DRC_DECK) \
+	    | awk '/^if OFFGRID/ {tail = 1} \
 	    !tail && /output\(/ && !/output\("(M[1-9]|V[1-9])\./ && !/output\(" +"/ {next} {print}' > $(CHECKS)/drc_die/deck.lydrc
-	grep -q '^threads(1)' $(CHECKS)/drc_die/deck.lydrc || { echo "drc-die: the deck sets no thread count"; exit 1; }
+	grep -q '^threads($(DRC_THREADS))' $(CHECKS)/drc_die/deck.lydrc || { echo "drc-die: the deck sets no thread count"; exit 1; }
+	grep -q '^tiles($(DRC_TILE).um)' $(CHECKS)/drc_die/deck.lydrc && grep -q '^tile_borders(1.um)' $(CHECKS)/drc_die/deck.lydrc \
+	    || { echo "drc-die: the deck's tiles are not set"; exit 1; }
+	! grep -q '^ *\(deep\|flat\)' $(CHECKS)/drc_die/deck.lydrc || { echo "drc-die: the deck still sets a mode"; exit 1; }
 	test $$(sed '/^if OFFGRID/,$$d' $(CHECKS)/drc_die/deck.lydrc | grep -c 'output(') -eq 152 \
 	    || { echo "drc-die: the deck's metal and via rules have changed"; exit 1; }
 	for part in $(DRC_PART_NUMBERS); do \
