@@ -73,3 +73,78 @@ define_pdn_grid -name macros -macro -cells {fakeram.*} -voltage_domains CORE -ha
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+
+# A macro's signal pins end 24 nm inside its edge, and the M4 of a
+# supply via on the stripe beside a pin can stand 38 nm from the wire
+# that the router lays on that pin, under the deck's 40 nm end-to-end
+# spacing (M4.S.2), which the router does not know. Such vias are
+# removed; their stripes keep the vias of the other M5 straps.
+set end_spacing [expr {round(0.040 * $micron)}]
+set signal_pins {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    set transform [$inst getTransform]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M4"} {
+                    set rect [$box getBox]
+                    $transform apply $rect
+                    dict lappend signal_pins [expr {[$rect yMin] / $micron}] \
+                        [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+                }
+            }
+        }
+    }
+}
+
+set removed 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"} {
+                continue
+            }
+            set via [$sbox getBlockVia]
+            if {[[$via getBottomLayer] getName] ne "M4"} {
+                continue
+            }
+            lassign [$sbox getViaXY] via_x via_y
+            set close 0
+            foreach box [$via getBoxes] {
+                if {[[$box getTechLayer] getName] ne "M4"} {
+                    continue
+                }
+                set x0 [expr {[$box xMin] + $via_x}]
+                set x1 [expr {[$box xMax] + $via_x}]
+                set y0 [expr {[$box yMin] + $via_y}]
+                set y1 [expr {[$box yMax] + $via_y}]
+                set band [expr {$y0 / $micron}]
+                foreach key [list [expr {$band - 1}] $band [expr {$band + 1}]] {
+                    if {![dict exists $signal_pins $key]} {
+                        continue
+                    }
+                    foreach pin [dict get $signal_pins $key] {
+                        lassign $pin pin_x0 pin_y0 pin_x1 pin_y1
+                        set gap     [expr {max($pin_x0 - $x1, $x0 - $pin_x1)}]
+                        set overlap [expr {min($y1, $pin_y1) - max($y0, $pin_y0)}]
+                        if {$gap < $end_spacing && $overlap > 0} {
+                            set close 1
+                        }
+                    }
+                }
+            }
+            if {$close} {
+                odb::dbSBox_destroy $sbox
+                incr removed
+            }
+        }
+    }
+}
+puts "grid: removed $removed supply vias within [format %.3f [expr {$end_spacing / double($micron)}]] um of a macro's signal pin"
