@@ -209,7 +209,12 @@ registers are kept at the edge.
 
 Signals route on M1 to M7. The block's grid uses M1 rails, M5 straps over the
 macros to meet their M4 supply stripes, and M6 and M7 straps. M8 and M9 carry
-the chip grid, which is drawn over the block at the chip's pitch. Static drop
+the chip grid, which is drawn over the block at the chip's pitch. A macro's
+signal pins end 24 nm inside its edge on M4, and the deck wants 40 nm between
+M4 line ends (M4.S.2), a rule that the router does not know. The floorplan
+therefore leaves out each M4 to M5 supply via whose M4 would stand closer
+than that to a signal pin; five vias on lane 0's weight macro are left out,
+and each of their stripes keeps the vias of its other strap. Static drop
 must stay within 3% per rail. Sign-off adds 1.5 mW per 256x128 and 0.5 mW per
 256x32 to the power that the macro Liberty gives, 49 mW in all.
 
