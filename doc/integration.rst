@@ -155,6 +155,11 @@ stream can use another ramp.
 The chip can time the block from its Liberty views or flat, from its routed
 netlist and parasitics. The views of each corner are listed in the table
 below. The block was signed off for setup and hold at the SS and FF corners.
+Its worst internal hold slack, after the 8 ps of hold uncertainty, is
++3.8 ps on the base revision and +7.7 ps on the final one (run
+``release_1_1b``). Flat timing at the chip, with the chip's clock sources and
+derates, can read the block's internal hold paths lower than the block's own
+sign-off, so the chip should time them flat at FF at least once.
 
 ==================  =================  ==================
 Corner              Liberty            Parasitics

@@ -22,6 +22,13 @@ unchanged, and its sign-off ran to the end. The trial on c27eb79's layout
 (run ``release_1_1``) gave the same patch and spares; its figures are in
 section 4.
 
+Run ``release_1_1d`` repeated the trial within ``make signoff`` on the
+release layout of 1285ce2, which differs from 58fad3e's by five supply vias
+beside lane 0's weight macro. It gave the same patch of 51 cells, the same
+spares and high tie, 364 nets rerouted, and the same slack at every corner,
+and its sign-off passed the same 13 checks. The figures below are those of
+release_1_1b, which these equal.
+
 2 Stage
 =======
 

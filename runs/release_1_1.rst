@@ -6,15 +6,80 @@
 Release 1.1 of both revisions
 =============================
 
-Release 1.1 is built from commit 58fad3e (run ``release_1_1b``). A first
-candidate, commit c27eb79 (run ``release_1_1``), passed sign-off on both
-revisions, but its base missed the project's own clock report. The one build
-change between them bounds the clock trees' wires at 80 um
-(``runs/base_clock_slew_1_1.rst``); 58fad3e also carries the views rebuilt
-on those trees and the shortened bench.
+Release 1.1 is built from commit 1285ce2 (run ``release_1_1d``). Two
+candidates came before it. The first, commit c27eb79 (run ``release_1_1``),
+passed sign-off on both revisions, but its base missed the project's own
+clock report; bounding the clock trees' wires at 80 um mended it
+(``runs/base_clock_slew_1_1.rst``). The second, commit 58fad3e (runs
+``release_1_1b`` and ``release_1_1c``), passed sign-off and ``--release`` on
+both revisions, but the own DRC of the whole die then found ``M4.S.2`` broken
+at five places of each revision beside lane 0's weight macro
+(``runs/drc_die.rst``). Release 1.1's one change from 58fad3e leaves the five
+supply vias at those places out, and its routed DEFs differ from 58fad3e's by
+those five via lines alone.
 
-1 Run release_1_1b (58fad3e, the release)
+1 Run release_1_1d (1285ce2, the release)
 =========================================
+
+The run was made in a fresh clone of commit 1285ce2, with the build folder
+empty and an empty home folder, and the machine's environment otherwise as
+it stands. The steps were as follows:
+
+1. ``make signoff SIGNOFF_ARGS="--record -j 6"``, as one command.
+2. ``signoff run --release`` on each configuration, in the same clone, with
+   outputs of their own, once step 1 had ended.
+3. ``make manifest VIEWS_COMMIT=1285ce2`` in the clone.
+
+A first attempt of step 1 in the same clone rebuilt both revisions and
+passed both whole recorded sign-off runs, but the trial's sign-off was
+stopped by the kernel for want of memory: the two ``--release`` runs had
+been started beside it, three sign-off runs at once. Both ``--release`` runs
+were stopped, and step 1 was run again in the same clone with nothing else on
+the machine. The build was then up to date, so make rebuilt nothing. It ran
+for 69 minutes and ended with exit status 0::
+
+    SIGNOFF PASS rxw: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS rxw_final: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PARTIAL rxw_trial (not signed off): 13 passed; not applicable: antenna
+    check-grid: the moved strap failed as it must
+    detector-pick: the edited detector failed as it must
+    eco-overflow-case: the stage stopped as it must
+    eco-assign-case: the plain connections reached the layout, which equals the changed RTL
+    eco-tie-case: the constant took a spare low tie, and the layout equals the changed RTL
+    eco-port-case: the stage stopped as it must
+
+Every own check of both revisions passed, and each one's broken case failed
+as it must. The grid check found all 85,439 supply shapes equal, five fewer
+than on 58fad3e. The figures that sign-off recorded in ``runs/signoff.csv``
+equal those of 58fad3e to the last digit, and so do the own checks'
+(section 3): setup +14.1 ps on both revisions at SS, hold +3.8 ps on the
+base and +7.7 ps on the final revision at FF, power 102.9 and 104.6 mW, drop
+1.80% and 1.62%, clock-tree pins 56.5 and 55.6 ps, spares within 35.2 and
+31.4 um. The bench took 19.6 s on the base and 23.1 s on the final revision,
+as sign-off timed them on the otherwise idle machine. The trial used 51
+spares and 1 high tie, and the router rerouted 364 nets in all; its setup
+slack at SS went from +14.1 to +14.8 ps, and hold was unchanged.
+
+Step 2 then ran the two ``--release`` runs side by side, with nothing else
+on the machine::
+
+    SIGNOFF PASS rxw: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS rxw_final: 31 passed; not applicable: antenna, levels, faults
+
+Step 3 changed only the two GDS lines of ``views/MANIFEST.txt`` and its
+commit; LEF, Liberty, SPEF, SDC, netlists and pin order are byte-identical to
+58fad3e's, and the committed small views equal the rebuilt ones (sign-off's
+``rebuilt``). The trial's stage compares the GDS that it starts from with the
+committed manifest, and recorded that they differ, since 58fad3e's manifest
+was still committed when it ran; the new manifest lists the GDS that it
+started from (b6397e38...).
+
+The GDS files of the clone equal those of the working build of 1285ce2 (base
+91244f3f..., final b6397e38...). The own DRC of the whole die passed on both
+revisions on those files (run ``drc_die_fix``, ``runs/drc_die.rst``).
+
+2 Run release_1_1b (58fad3e, the second candidate)
+==================================================
 
 The run was made in a fresh clone of commit 58fad3e, with the build folder
 empty and an empty home folder. The steps were as follows:
@@ -51,7 +116,7 @@ clone, one or two sign-off runs at a time:
 The base's sign-off therefore rests on its ``--release`` run, which runs
 every check of the whole run and adds the release bars.
 
-2 Results of release_1_1b
+3 Results of release_1_1b
 =========================
 
 The verdicts are given below::
@@ -80,7 +145,7 @@ eco-overflow-case  --                                          the stage stopped
 The main sign-off figures are given in the table below, beside those of
 release 1.0 and of the first candidate. The final's figures of 58fad3e come
 from its whole run, and the base's from its ``--release`` run, which its
-whole run of release_1_1c repeated (section 3).
+whole run of release_1_1c repeated (section 4).
 
 ============================  ==========  ==========  ==========  ==========  ==========  ==========
 Figure                        Base 1.0    Base        Base 1.1    Final 1.0   Final       Final 1.1
@@ -111,7 +176,7 @@ rise in power over c27eb79, while the clock trees' power changed by -0.3 mW
 on the base and +0.2 mW on the final revision. The base's power figure
 comes from the recorded run of its power check alone.
 
-3 Run release_1_1c (58fad3e, make signoff again)
+4 Run release_1_1c (58fad3e, make signoff again)
 ================================================
 
 ``make signoff SIGNOFF_ARGS="--record -j 6"`` was run once more in the clone
@@ -148,7 +213,7 @@ equal those of release_1_1b, and the base's equal those of its
 ``--release`` run of release_1_1b (setup +14.1 ps, hold +3.8 ps, power
 102.9 mW, cell area 15,555.8 um2).
 
-4 Run release_1_1 (c27eb79, the first candidate)
+5 Run release_1_1 (c27eb79, the first candidate)
 ================================================
 
 The run was made in a fresh clone of commit c27eb79 in the same way. ``make
@@ -168,7 +233,7 @@ clone, side by side with six and five cores:
 
 Commit c27eb79 was not released, since its base missed the clock report.
 
-5 Not checked
+6 Not checked
 =============
 
 Sign-off's DRC ran on a sample of the windows in each run. Further draws and

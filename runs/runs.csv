@@ -46,3 +46,9 @@ release_1_1b_base,83732,cells,edge_rows,300.3x231.1,eco route (release run),14.1
 release_1_1b_final,86609,cells,edge_rows,300.3x231.1,hold round (whole sign-off and release),14.1,0.0,7.7,0,0,15890,3742,,104.6,1.62,release_1_1.rst
 release_1_1c_base,83732,cells,edge_rows,300.3x231.1,eco route (whole recorded sign-off),14.1,0.0,3.8,0,0,15556,3821,,102.9,1.80,release_1_1.rst
 release_1_1c_final,86609,cells,edge_rows,300.3x231.1,hold round (whole recorded sign-off),14.1,0.0,7.7,0,0,15890,3742,,104.6,1.62,release_1_1.rst
+drc_die_flat_base,83732,cells,edge_rows,300.3x231.1,whole-die DRC of 58fad3e (metal and via rules),,,,,10,,,,,,drc_die.rst
+drc_die_flat_final,86609,cells,edge_rows,300.3x231.1,whole-die DRC of 58fad3e (metal and via rules),,,,,10,,,,,,drc_die.rst
+drc_die_fix_base,83732,cells,edge_rows,300.3x231.1,whole-die DRC of 1285ce2 (metal and via rules),,,,,0,,,,,,drc_die.rst
+drc_die_fix_final,86609,cells,edge_rows,300.3x231.1,whole-die DRC of 1285ce2 (metal and via rules),,,,,0,,,,,,drc_die.rst
+release_1_1d_base,83732,cells,edge_rows,300.3x231.1,eco route (whole recorded sign-off and release),14.1,0.0,3.8,0,0,15556,3821,,102.9,1.80,release_1_1.rst
+release_1_1d_final,86609,cells,edge_rows,300.3x231.1,hold round (whole recorded sign-off and release),14.1,0.0,7.7,0,0,15890,3742,,104.6,1.62,release_1_1.rst
