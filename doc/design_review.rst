@@ -85,8 +85,8 @@ their ``+test`` argument.
    * - R9
      - The detector's decision cannot reach the symbol right after the slot.
      - medium
-     - The decision applies from the first ``fe_start`` after it, normally the
-       second symbol after the slot.
+     - The decision applies from the first ``fe_start`` after it, which at
+       ``NPRB`` 264 and full rate is the third symbol after the slot.
      - bench run ``detector``
    * - R10
      - Q1.15 coefficients cannot hold a gain of 1.0.

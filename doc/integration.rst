@@ -138,9 +138,11 @@ come from the RXW Interface Specification (section 8):
 
 * Each reset is held low for at least 80 ns (8 ``reg_clk`` periods) with
   both clocks running. The resets may be asserted and released in any order.
-* The FFT is reset together with ``core_rst_n``. Symbols that are inside the
-  FFT at a core reset return to an empty ramp record, are dropped and are
-  counted in ``DROPS``.
+* The FFT is reset together with ``core_rst_n``. A symbol that was inside an
+  FFT that is not reset and returns after the core reset is dropped, and
+  counted in ``DROPS``, only while its stream's ramp record is empty.
+  Otherwise it takes the record entry, and so the ramp, of a symbol issued
+  after the reset.
 * The front end and the FFT start new transfers no earlier than 6
   ``core_clk`` cycles after ``core_rst_n`` rises.
 * ``scan_en`` and ``test_mode`` are held at 0 in functional operation.

@@ -186,10 +186,11 @@ cycles ``fi_valid`` is 0 and the other ``fi`` outputs are not specified.
 
 The three streams of a lane share the lane's ``fi`` port. A stream that sends a
 symbol holds the phase of ``y[0]`` modulo 3 until its last sample ``y[4095]``.
-A symbol whose ``y[0]`` is ready takes the first cycle whose phase no other
-stream of the lane holds. Where two streams of a lane are ready for the same
-cycle, the lower tag goes first. The wait for a free phase is at most two cycles
-and is included in the 12-cycle bound.
+A symbol's ``y[0]`` is ready to leave 6 cycles after cycle 0, and takes the
+first cycle from then whose phase no other stream of the lane holds. Where two
+streams of a lane are ready for the same cycle, the lower tag goes first. The
+wait for a free phase is at most two cycles and is included in the 12-cycle
+bound.
 
 Under the input rules of section 3, one symbol of a stream has left before the
 next one starts, so a stream never holds two phases.
@@ -200,8 +201,9 @@ next one starts, so a stream never holds two phases.
 In the cycle in which ``fi_start`` leaves, the symbol's ramp code and long flag
 are pushed onto a four-entry record of its stream. The record is read at the
 symbol's return (section 6.1). A push onto a full record is discarded and
-counted in the overflow field of ``DROPS`` (section 9). At most four symbols of
-a stream may be inside the FFT.
+counted in the overflow field of ``DROPS`` (section 9). A symbol is inside the
+FFT from the cycle of its ``fi_start`` to that of its ``fr_start``, both
+included, and at most four symbols of a stream may be inside the FFT.
 
 4.5 Block exponent
 ------------------
@@ -326,10 +328,11 @@ on ``ce``, a fixed number of cycles later. The slot of ``x[k+2]`` carries
 The tail ``ce[K-2]``, ``ce[K-1]`` of a symbol has no such slot. It leaves, in
 that order, in free slots: slots of cycles with no accepted subcarrier, of a
 dropped symbol's subcarriers, or of subcarriers ``k`` = 0 and 1, which complete
-no output. A free slot made by a stream's own ``k`` = 0 or 1 goes to that stream's
-tail if it has one, otherwise to the lowest-tagged stream of the lane with a
-tail waiting. So a stream's tail leaves at the latest in the slots of its next
-symbol's first two subcarriers, ahead of its next ``ce[0]``.
+no output. A free slot made by a stream's own ``k`` = 0 or 1 goes to that
+stream's tail if it has one, otherwise to the lowest-tagged stream of the lane
+with a tail waiting. A tail waits from the slot after that of ``x[K-1]``. So a
+stream's tail leaves at the latest in the slots of its next symbol's first two
+subcarriers, ahead of its next ``ce[0]``.
 
 Each stream's subcarriers leave in ascending order and its symbols in order.
 The interleaving of different streams on ``ce`` is free within these rules.
@@ -389,7 +392,9 @@ returned symbol starts a new slot whatever its flag.
 
 For the first symbol of a slot ``A[p] = Q[p]`` and ``T`` is the sum of its
 ``Q[p]``. For each later symbol of the slot ``A[p] = min(A[p] + Q[p], 2^32 - 1)``
-and ``T`` adds its ``Q[p]`` without saturation.
+and ``T`` adds its ``Q[p]`` without saturation. Where ``NPRB`` rises within a
+slot, the PRBs that its first symbol did not return add onto the accumulators'
+old content.
 
 ``SLOT_LEN`` is read for each returned symbol when its ``ce[0]`` leaves, and the
 symbol completes the slot if the slot then holds at least ``SLOT_LEN`` symbols.
@@ -409,13 +414,20 @@ PRBs that exceed the band mean by the margin ``M/16`` of ``MARGIN``:
     N    = number of p < NPRB with 16 * NPRB * A[p] > M * T
     code = number of i in 1..4 with N >= THRESH_i
 
-``NPRB`` is the value latched by the slot's last symbol. The stream's decision
-becomes ``code`` at most 1,000 cycles after the last subcarrier of the slot
-leaves on ``ce``. ``RAMP_STAT`` then shows ``code``, ``N`` and a decision count.
+``NPRB`` is the value latched by the slot's last symbol. ``MARGIN`` and
+``THRESH_i`` are read between the slot's last accepted subcarrier and its
+decision, and a write in that interval may apply to that decision or not. The
+stream's decision becomes ``code`` at most 1,000 cycles after the last
+subcarrier of the slot leaves on ``ce``. ``RAMP_STAT`` then shows ``code``,
+``N`` and a decision count.
+
 Because the decision needs the FFT's return of the slot's last symbol, the first
 symbol that it reaches is the first whose ``fe_start`` is accepted after it
-(section 5.1), which is the second symbol after the slot when the FFT latency
-is below about 10,000 cycles.
+(section 5.1). For a stream that sends its symbols back to back at one sample
+every 3 cycles, with ``NPRB`` at 264 and the slot's last symbol returned at one
+subcarrier per cycle, that is the third symbol after the slot if the FFT starts
+the return within about 10,000 cycles of the symbol's last ``fi`` sample, and a
+later one otherwise.
 
 Every slot makes its decision while ``NPRB`` keeps the value of the stream's
 last slot that made one. After a write that lowers ``NPRB``, a slot whose last
@@ -446,16 +458,19 @@ record, abandons all symbols in flight and makes every stream unaligned. The
 weight and detector memories keep their content. While the internal core reset
 is active, ``fi_valid`` and ``ce_valid`` are 0 and ``fe`` and ``fr`` transfers
 are ignored; the first transfers that can be accepted are those 6 cycles after
-the pin rises. The FFT must be reset with the block, because symbols inside the
-FFT at a core reset return to an empty record and are dropped.
+the pin rises. The FFT must be reset with the block. Otherwise a symbol that
+was inside the FFT at the core reset and returns afterwards is dropped only
+while its stream's record is empty, and else takes the record entry of a symbol
+issued after the reset.
 
-A register access is not acknowledged while the core is in reset. A request
-that is pending when the core reset ends is then carried out and acknowledged.
-An access that the core completed just before the reset may still be
-acknowledged, with its own read data, up to two ``reg_clk`` cycles into the
-reset, because the core's read-data register has no reset. An access cut by
-the reset may be carried out twice; no register has a side effect on read, and
-a repeated write leaves the same state.
+A register access is not acknowledged while the core is in reset. A request that
+is pending when the core reset ends, with ``reg_rst_n`` high, is then carried
+out and acknowledged within 16 ``reg_clk`` cycles of ``core_rst_n`` rising. An
+access that the core completed just before the reset may still be acknowledged,
+with its own read data, up to the third ``reg_clk`` edge after ``core_rst_n``
+falls, because the core's read-data register has no reset. An access cut by the
+reset may be carried out twice; no register has a side effect on read, and a
+repeated write leaves the same state.
 
 8.2 Register-port reset
 -----------------------
@@ -471,7 +486,8 @@ the reset ends is taken as a new access.
 Each reset pin must be held low for at least 8 ``reg_clk`` periods (80 ns)
 with both clocks running. This lets the request and acknowledge levels clear
 through both synchronizers and the reset pipelines of both domains. The two
-resets may be asserted and released in any order.
+resets may be asserted and released in any order. Outside a reset, ``reg_clk``
+may stop as section 9.1 allows.
 
 9 Register port
 ===============
@@ -486,6 +502,8 @@ The register port uses a four-phase handshake in ``reg_clk``. The master drives
 For a read, ``csr_rdata`` holds the data while ``csr_ack`` is 1; for a write it
 is not specified. Without a reset, ``csr_ack`` rises within 16 ``reg_clk``
 cycles of ``csr_req`` and falls within 8 cycles of ``csr_req`` falling.
+``reg_clk`` may stop while ``csr_req`` and ``csr_ack`` are 0 and neither reset
+is low, and the data path runs on while it is stopped.
 
 9.2 Register map
 ----------------
@@ -494,12 +512,12 @@ Addresses are word addresses. A write to a read-only or unused address is
 ignored, and an unused address reads 0. The registers are listed in the table
 below.
 
-===========  ==================  ====  ============  ================================================
+===========  ==================  ====  ============  =============================================================================
 Address      Name                Type  Reset         Fields
-===========  ==================  ====  ============  ================================================
+===========  ==================  ====  ============  =============================================================================
 0x000        ID                  RO    see text      [31:8] block identifier 0x525857, [7:4] metal revision, [3:0] revision
-0x004        NPRB                RW    264           [8:0] PRBs per symbol; a write stores 1 to 264
-0x005        SLOT_LEN            RW    14            [5:0] symbols per slot; a write stores 1 to 32
+0x004        NPRB                RW    264           [8:0] PRBs per symbol; a write stores bits [8:0], 0 as 1 and above 264 as 264
+0x005        SLOT_LEN            RW    14            [5:0] symbols per slot; a write stores bits [5:0], 0 as 1 and above 32 as 32
 0x006        MARGIN              RW    0x20          [7:0] margin M, unsigned Q4.4 (0x20 is 2.0)
 0x008-0x00B  THRESH_1..THRESH_4  RW    4,16,48,96    [8:0] PRB count thresholds of section 7.3
 0x010-0x015  RAMP_CFG_s          RW    0             [3] fixed, [2:0] fixed code; a write stores codes above 4 as 4
@@ -511,7 +529,7 @@ Address      Name                Type  Reset         Fields
 0x600-0x6FF  WEIGHT both lanes   WO    none          writes both weight memories; reads return 0
 0x800-0xBFF  DETECT lane 0       RO    none          accumulator (address bits [1:0]) of word [9:2]
 0xC00-0xFFF  DETECT lane 1       RO    none          as lane 0
-===========  ==================  ====  ============  ================================================
+===========  ==================  ====  ============  =============================================================================
 
 Reserved bits read 0. ``ID`` holds the block identifier 0x525857 (ASCII "RXW")
 in bits [31:8], the metal revision in bits [7:4] and the revision number of
@@ -533,6 +551,9 @@ none            0x0             0x52585701, 0x52585702
 4               0xF             0x525857F1, 0x525857F2
 ==============  ==============  ==============================
 
+A drop is counted in ``DROPS`` 3 cycles after its ``fr_start``, and an
+overflow 2 cycles after its ``fi_start``.
+
 ``COEF`` resets to ``c[0]`` = 0x4000 (1.0) and all other taps 0 for every ramp
 code, so the compensator passes subcarriers unchanged. The coefficients are
 shared by both lanes.
@@ -545,7 +566,9 @@ used.
 --------------------------------
 
 A register access to a weight or detector memory takes the first port cycle
-that the engine does not use, so it never disturbs the data path. A weight
+that the engine does not use, so it never disturbs the data path. A PRB's
+accumulator holds its new value at most 64 cycles after the ``ce`` cycle of the
+PRB's last subcarrier. A weight
 write that meets a ramp in progress may be seen by that symbol from any sample
 on, and a detector read that meets an accumulation of the same word returns
 the value before or after it; both outcomes are allowed and the order is free.
